@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of the plan added cases R2-1 to R2-3. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The distance test mixed units. A surfel at x = 0 with radius 64 (0.25 m) and a point at 0.2 m (204 in surfel units) compared 204² with 64², so a point inside the radius missed. The voxel test shifted 1/1024 m coordinates by the 1/256 m shift.
+     - serious
+     - The test is ``d^2 <= (4r)^2`` in surfel units, the surfel voxel is its coordinate shifted by ``VOXEL_SHIFT + 2``, and a difference beyond 4,092 fails before squaring.
+     - ``match``: points at r/4, r and just beyond r, both sides of a voxel edge, ``|d|`` of 4,092 and 4,093
+   * - DR-2
+     - With in-order issue, clustered returns in pairs ran at two points per 11 cycles, 194 M points/s, below the front end's 250 M.
+     - serious
+     - Four-entry hold queue beside issue. Order is kept within a bucket and free across buckets.
+     - ``workload`` (``FIGURE mpoints_per_s`` at least 250), ``hazard``
+   * - DR-3
+     - A flush walk zeroed bucket X while a point of X was in flight, which then wrote its fusion back. Flush accesses collided with point reads, and flush pushes took no FIFO credit.
+     - serious
+     - The walk runs as flush steps through the issue stage, behind every accepted point, under the same bank, bucket and credit rules.
+     - ``flush``: points arriving and ``ev_ready`` low
+   * - DR-4
+     - Way registers loaded at edge 4 were overwritten by later points before the record stage at edge 9.
+     - minor
+     - Way records stay registered in each channel through edge 8.
+     - ``rate``: alternating banks at one point per cycle, every outcome checked
+   * - DR-5
+     - A request toggle in the configuration crossing left the core on defaults after a core reset, and made the core reload after a ring reset that followed an odd number of writes.
+     - serious
+     - Four-phase handshakes that a reset returns to idle, a held data register that no reset changes, and a core request for the configuration on leaving reset.
+     - ``reset_core``, ``reset_ring``: each reset alone after an odd and an even number of writes, in mid-traffic
+   * - DR-6
+     - ``rst_n`` fell between edges with ``pt_valid`` high, and a synchronously reset ``pt_ready`` let a transfer complete into a cleared buffer.
+     - serious
+     - Superseded by R2-1. The ports close from flops one cycle before the logic is reset and open one cycle after release, so a transfer completes into running logic or not at all.
+     - ``reset_core``, ``reset_ring``: reset asserted between edges with a transfer pending on each interface
+   * - DR-7
+     - The locked ceiling of 104,000 cells lets synthesis hold up to 156,000 logic cells, three times the estimate.
+     - serious
+     - None. The key is the ceiling of the size check, not the target. The 52,000-cell estimate is met by ``WAYS`` on the predicted placed count.
+     - sizing record in the run records, README table
+   * - DR-8
+     - Clock, reset and scan ports matched no port budget entry, and the point and eviction ports none in shift.
+     - serious
+     - A last entry for every port gives driver and load, the point and eviction ports keep their share of the period in shift, and the scan ports have the project's own delays.
+     - ``signoff run --early`` in CI, both modes
+   * - DR-9
+     - The plan gave 780 ps of logic a stage, which RVT scan flops and 5% OCV on the insertion do not leave.
+     - serious
+     - Stage budget of about 690 ps.
+     - placed timing at SS in the run records
+   * - DR-10
+     - A 5:1 core at 54% is lower than an upright SRAM, and the plan's outline was 4.3:1.
+     - serious
+     - Core height is the SRAM height in whole rows, SRAMs flush with both long edges, width from 54%.
+     - floorplan check in CI (aspect, utilization, macro orientation)
+   * - DR-11
+     - A way column carries 8 mW of SRAM on about 4,200 um², 1.9 W/mm². With one source point for each bump the drop reached 3.4%.
+     - serious
+     - The bump map is stated in the integration notes and given to sign-off as ``power.sources``. The grid is sized for the way columns with M5 straps over the SRAMs.
+     - sign-off ``ir``, first full pass
+   * - DR-12
+     - Hold buffers on the SRAM inputs and the flops add about 7,700 cells after synthesis, more than one way.
+     - serious
+     - The placed count is predicted from synthesis with those figures and confirmed after the clock tree.
+     - sizing record in the run records
+   * - DR-13
+     - Long buses on M4, which is obstructed over every SRAM.
+     - minor
+     - Buses cross the SRAMs on M6, and M2 and M4 serve only the channels and the centre.
+     - congestion map at global route
+   * - R2-1
+     - ``ring_rst_n`` fell just before the ring edge that loads the held configuration and raises the request. An asynchronously asserted reset reached the data flops but missed the request flop, and the core took a half-reset configuration. The asynchronously gated port signals could also fall inside a running neighbour's setup window.
+     - serious
+     - Both edges of each reset pass the two-flop synchronizer, so every flop sees the reset at one timed edge. The port enables close one cycle ahead of the logic reset. The held data register has no reset and loads only when the crossing is idle. The minimum reset length covers the extra cycle.
+     - ``reset_ring`` and ``reset_both``: resets started at every cycle of a transfer between the clocks
+   * - R2-2
+     - A flush that stops issue while accepted points wait in the hold queue either misses them or hangs.
+     - serious
+     - On taking the request the core lowers ``pt_ready`` and keeps issuing until every accepted point has been issued, and only then walks the map.
+     - ``flush``: hold queue full behind a stalled spill path when the flush is written
+   * - R2-3
+     - Measured from the ``clk`` pin, clock insertion and clock to QN leave the eviction outputs no room within 470 ps.
+     - serious
+     - None in the design. Port budgets count from the mean clock arrival at the block's registers, which the timing model carries as the insertion of ``clk``. The integration notes give that insertion for the top's tree to balance. The output registers sit beside their pins.
+     - sign-off ``timing``: ``ev_*`` output paths after the clock tree

@@ -1,0 +1,201 @@
+Falcon-SFE specification
+========================
+
+Falcon-SFE is the surfel map fusion engine of the lidar SLAM SoC. It fuses map-frame lidar and stereo-depth points into a hashed surfel map held in ``2 x WAYS`` single-port SRAMs of 256 words by 128 bits, and sends every displaced surfel to the spill path. It is one flat ASAP7 block, ``falcon_sfe``, closed at 938 ps (1.066 GHz, the LPDDR5X-8533 command clock) at SS, 0.63 V, 100 C with 5% OCV, and held for hold at FF. ``WAYS`` is 4, which gives eight SRAMs and about 52,000 placed cells.
+
+The ports, registers, formats, arithmetic rules, ordering and resets are given in the interface specification. This page gives the structure behind them, the pipeline, the floorplan, the clocks and the budgets.
+
+Units
+-----
+
+A point enters on the north edge, is hashed to a bucket, reads the ``WAYS`` ways of that bucket from one bank, is tested against each way in parallel, and is fused into the nearest matching surfel or written as a new one. A displaced surfel leaves on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``sfe_input``
+     - two-entry skid buffer, so that ``pt_ready`` comes from a register
+   * - ``sfe_hash``
+     - voxel coordinates and the 9-bit bucket; bit 0 is the bank
+   * - ``sfe_issue``
+     - bank slot, bucket window, hold queue, eviction credit, flush walk steps, SRAM read
+   * - ``sfe_sram_256x128``
+     - wrapper around ``fakeram_256x128``, one per way and bank
+   * - ``sfe_candidate``
+     - one per way: forward and bank mux, same voxel, distance within radius, normal dot product
+   * - ``sfe_select``
+     - nearest match, else the lowest free way, else the victim; chosen record
+   * - ``sfe_fusion``
+     - reciprocal table, multiply-add arrays, round half up, saturation, confidence cap
+   * - ``sfe_writeback``
+     - write data and address for the chosen way, forward register
+   * - ``sfe_evict_fifo``
+     - 16 entries of 128 bits with registered ``ev_*`` outputs
+   * - ``sfe_map_ctrl``
+     - SRAM clear after reset, configuration apply and flush sequencing
+   * - ``sfe_ring_node``, ``sfe_regs``
+     - ring frames and registers in the ``ring_clk`` domain
+   * - ``sfe_cdc_bus``
+     - four-phase request and acknowledge crossing with held data, used in both directions
+   * - ``sfe_sync``, ``sfe_reset_sync``, ``sfe_clock_gate``
+     - two-flop synchronizer, reset synchronizer, ``ICGx1`` clock gate
+
+The multiply-add arrays follow the carry-save structure of *Pipelined ADC-FIR filter design*, section 4.2: partial products are reduced by rows of full adders, the sum and carry vectors are registered apart until the final adder, and the rounding constant enters as one more partial-product row. The normal format is the fraction format of *Pipelined notch filters (Genesil)*, a sign bit followed by the binary point.
+
+Pipeline
+--------
+
+Stage n loads its registers on clock edge n after acceptance. No stage stalls once a point is issued. Only the input buffer, the hash register and the hold queue keep a point waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+     - Work
+   * - 0
+     - accept
+     - north centre
+     - ``pt_valid`` and ``pt_ready``
+   * - 1
+     - hash
+     - centre
+     - voxel, bucket, bank
+   * - 2
+     - issue
+     - centre, address registers at each way pair
+     - checks pass, read issued
+   * - 3
+     - read
+     - SRAM
+     - address latched
+   * - 4
+     - way
+     - each channel
+     - bank mux or forward into the way registers
+   * - 5 to 7
+     - candidate
+     - each channel
+     - differences, squares and dot products in carry-save form, final adds, compares
+   * - 8
+     - select
+     - centre
+     - winner, free way, victim
+   * - 9
+     - record
+     - centre
+     - chosen record over an AND-OR bus
+   * - 10 to 12
+     - fusion
+     - centre
+     - factor, multiply-add arrays, final add and saturation
+   * - 13
+     - write-back
+     - each way pair
+     - write registers, forward register, eviction push
+   * - 14
+     - write
+     - SRAM
+     - word written
+
+The read-to-write distance is D = 11 edges. D is odd, so that points of alternating banks read on one parity of edges and write on the other, and the block takes one point a cycle. Stages can only be added in pairs. A point issued 10 cycles after another of its bucket reads the SRAM before that point's write lands, so its candidate takes that way from the write-back register at edge 4. At 11 cycles the bank slot forbids the read, and from 12 cycles on the SRAM holds the word. The bucket loop is therefore 10 cycles, within the limit of 13, and acceptance to write-back is 13 cycles, within the limit of 16.
+
+Without the hold queue, clustered returns in pairs (A1 A2 B1 B2 ...) would run at two points every 11 cycles, 194 M points/s, below the front end's 250 M points/s. With four entries, up to four second points of a pair wait while first points of other buckets pass, and the same stream runs at about eight points in 11 cycles.
+
+Memories
+--------
+
+The eight ``fakeram_256x128`` (16.72 x 84.0 um, every pin on the west edge on M4, 218 ps clock to output) stand behind ``sfe_sram_256x128``. The macro has a typical view only, so its timing carries a 10% derate and every figure that rests on it is an estimate. Read data is valid only in the cycle after a read, and the way registers load only then. The kit's simulation model ORs a write into the old word, so the project has its own model with plain writes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty setup / hold
+     - Source
+   * - ``clk``
+     - ``clk``
+     - 938 ps (func), 10 ns (shift)
+     - 28 / 8 ps
+     - north edge, centre
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 300 / 8 ps
+     - west edge
+
+The two clocks are asynchronous. Only the configuration (ring to core) and the counter snapshot (core to ring) cross, each as a held bus qualified by a four-phase handshake whose request and acknowledge pass two-flop synchronizers. The held bus is bounded by a maximum delay shorter than the synchronizer's latency, and its hold check is removed.
+
+Both resets are synchronized on both edges. Every flop behind the synchronizers has a synchronous reset or none, because ASAP7 scan flops have no asynchronous reset. The ports close one cycle before the logic is reset, so a transfer either completes into running logic or not at all.
+
+``clk`` enters at the north centre and runs as a trunk along the long axis to the channels. The SRAM clock pins hang on the register tree, so that the read data arrive with the clocks of the way registers beside them.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1. Eight chains are stitched after placement: chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes clocks.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                  north edge: pt_*, clk and rst_n at the centre
+     +------+----------------+----------------+----------+----------------+----------------+
+     | ring | B0W0 cand0 B1W0| B0W1 cand1 B1W1| input    | B0W2 cand2 B1W2| B0W3 cand3 B1W3|
+     | CDC  |  MY         R0 |  MY         R0 | hash     |  MY         R0 |  MY         R0 |
+     |      |                |                | issue    |                |                |
+     |      |                |                | select   |                |                |
+     |      |                |                | fusion   |                |                |
+     |      |                |                | FIFO     |                |                |
+     +------+----------------+----------------+----------+----------------+----------------+
+                  south edge: ev_* at the centre
+     west edge: ring_*, ring_clk, ring_rst_n, scan_*
+
+- Each way's two SRAMs stand upright and face each other across a channel that holds that way's candidate unit. Bank 0 is mirrored (pins east), bank 1 is not (pins west). Read pins lie on the lower half of the macro edge and write pins on the upper half, so candidate logic sits low in the channel and the write registers high. No SRAM is turned by 90 degrees, because the macro's pins and the cell rows are drawn for one direction.
+- The core is one SRAM high, rounded up to whole rows: 312 rows of 0.27 um, 84.24 um. The SRAMs are flush with both long core edges, because a 5:1 core at 54% is lower than an upright SRAM.
+- The core width follows from 54% starting utilization of cells and macros over the core. The figures from the first synthesis are in the run records.
+- Every channel is at least 14 um wide so that its rows get taps, and the channel mouths carry soft placement blockages.
+- The long axis carries the point fields out to the channels, one 128-bit record back per half and the write data out again, about 500 wires. Over an SRAM only M5 to M7 are free and M6 is the one horizontal layer, so long buses cross the SRAMs on M6, and M2 and M4 serve only the channels and the centre.
+- Signals route on M2 to M7. The grid has M1 and M2 rails, M5 straps that also reach the SRAMs' M4 supply pins, M6 and M7 straps where the drop needs them, and an M8 and M9 mesh fed from bumps above the block (see the integration notes).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Logic per stage
+     - 690 ps
+     - 938 ps less 28 ps uncertainty, up to 125 ps clock to QN and 35 ps setup of an RVT scan flop, and 5% OCV on data and on about 300 ps of unshared insertion
+   * - SRAM read stage
+     - 240 ps clock to output with derate
+     - then the bank and forward muxes into registers beside the pins
+   * - Point input
+     - 535 ps
+     - 938 ps less 375 ps input delay and 28 ps uncertainty, to a register beside the pin
+   * - Eviction output
+     - 440 ps
+     - 938 ps less 470 ps output delay and 28 ps uncertainty, from a register beside the pin
+   * - Cells
+     - 52,000 placed at ``WAYS`` = 4
+     - synthesized cells, plus about five hold buffers for each SRAM input and 0.28 for each flop
+   * - Vt
+     - SLVT at most 35%, RVT at least 30% of cells by count
+     - RVT first, recovery to RVT after routing with no loss of slack
+   * - Static IR drop
+     - 2% of the supply on each rail
+     - 4 mW for each SRAM while accessed, the workload's activity at the typical corner
+   * - Throughput
+     - 250, 533 and 1,066 M points/s
+     - sustained workload, one bank, alternating banks
+
+Port budgets count from the mean clock arrival at the block's registers, which the block's timing model carries as insertion delay. The eviction output registers sit within a few microns of their pins, so that the 440 ps hold the clock to QN, the reset gate on ``ev_valid`` and the output buffer.
