@@ -226,7 +226,7 @@ Evictions wait in a 16-entry FIFO. ``ev_valid`` and ``ev_data`` come from regist
 Flush
 ~~~~~
 
-Writing 1 to ``CTRL.FLUSH`` sends a flush request to the core with the configuration. On taking the request the core lowers ``pt_ready`` in the next cycle, and keeps issuing until every accepted point has been issued. It then walks the map, for way 0 to ``WAYS - 1`` and bucket 0 to 511 in that order, through the same pipeline and issue rules as points. Each occupied way is pushed onto the eviction stream and every way is written with zero. ``pt_ready`` rises again once the walk has been issued, and ``STATUS.FLUSHES`` counts up when the last walk step has been written.
+Writing 1 to ``CTRL.FLUSH`` sends a flush request to the core with the configuration. On taking the request the core lowers ``pt_ready`` in the next cycle, and keeps issuing until every accepted point has been issued. It then walks the map, for way 0 to ``WAYS - 1`` and bucket 0 to 511 in that order, through the same pipeline and issue rules as points. Each occupied way is pushed onto the eviction stream and every way is written with zero. ``pt_ready`` rises again as the last walk step is issued, and ``STATUS.FLUSHES`` counts up when the last walk step has been written.
 
 So every point accepted before ``pt_ready`` falls is applied before the walk and its surfels leave in the flush, and every point accepted after ``pt_ready`` rises lands in the emptied map. The walk takes at least ``512 x WAYS`` cycles and longer while ``ev_ready`` is low.
 
@@ -267,7 +267,7 @@ The node executes a ring frame whose ``addr[15:8]`` equals ``RING_NODE_ID`` (def
      - ``STATUS``
      - RO
      - 0
-     - bits 7:0 ``FLUSHES``, walks completed since the core reset. Bit 8 ``READY``, the core has cleared the map and holds a configuration. Bit 9 ``SENDING``, a configuration is waiting for or in transfer to the core
+     - bits 7:0 ``FLUSHES``, walks completed since the core reset. Bit 8 ``READY``, the core has cleared the map and holds a configuration. Bit 9 ``SENDING``, read straight from the ring side, a configuration is waiting for or in transfer to the core
    * - 0x08
      - ``ACCEPTED``
      - RO
@@ -294,7 +294,7 @@ Bits not listed read 0 and ignore writes. Any other address reads 0 and ignores 
 Ring frames
 ~~~~~~~~~~~
 
-A frame is one ``ring_clk`` cycle with ``ring_in_valid`` high. It leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles later. A frame for another node leaves unchanged. A frame for this node leaves with ``ack`` set, and a read (``write`` = 0) also with ``data`` replaced by the register's value. A write leaves with its data unchanged. Frames may come in every cycle.
+A frame is one ``ring_clk`` cycle with ``ring_in_valid`` high. It leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles later. A frame for another node leaves unchanged. A frame for this node leaves with ``ack`` set, and a read (``write`` = 0) also with ``data`` replaced by the register's value. A write leaves with its data unchanged. A frame for this node is executed whatever its incoming ``ack``. Frames may come in every cycle.
 
 Configuration and counters crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,8 +317,8 @@ Both resets are asserted and released through a two-flop synchronizer in their o
      - Core reset (``rst_n``)
      - Ring reset (``ring_rst_n``)
    * - ports close
-     - ``pt_ready`` and ``ev_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls
-     - ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls
+     - ``pt_ready`` and ``ev_valid`` fall after the third rising ``clk`` edge that follows the fall of ``rst_n``
+     - ``ring_out_valid`` falls after the third rising ``ring_clk`` edge that follows the fall of ``ring_rst_n``
    * - what is cleared
      - input buffer, hold queue, pipeline, eviction FIFO, counters, configuration (to the defaults), and then every SRAM word
      - ring registers (to the defaults), frames in flight, the counter snapshot (to zero)
@@ -332,7 +332,7 @@ Both resets are asserted and released through a two-flop synchronizer in their o
      - 50 ns with both clocks running
      - 50 ns with both clocks running
 
-Frames that arrive while the ring reset is asserted are dropped. The minimum length covers the two synchronizer stages, the cycle between closing the ports and resetting the logic, and three ``ring_clk`` cycles, so that the far side of each handshake sees the reset side return to idle while the reset still holds. Either reset may be asserted at any time, also during a transfer between the clocks, and both may overlap. The core's held configuration is never changed by a ring reset.
+A transfer can still complete on the first three rising edges after a reset falls, or on the fourth if the first synchronizer stage goes metastable, and never later. Points and evictions taken then are lost with the rest of the pipeline. Frames that arrive while the ring reset is asserted are dropped. The minimum length covers the two synchronizer stages, the cycle between closing the ports and resetting the logic, and three ``ring_clk`` cycles, so that the far side of each handshake sees the reset side return to idle while the reset still holds. Either reset may be asserted at any time, also during a transfer between the clocks, and both may overlap. The core's held configuration is never changed by a ring reset. A ring reset cancels a configuration that the core has not yet taken, so the core keeps the last complete set that it took, never a mix of two sets. Because a write sends the whole set, a write after a ring reset also sends the defaults of the registers that were not written again.
 
 Modes
 -----
