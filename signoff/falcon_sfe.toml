@@ -2,10 +2,14 @@ include = "signoff/falcon_sfe.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/asap7/falcon_sfe/base"
+odb = "6_final.odb"
+
 [files]
-synth = "build/flow/results/asap7/falcon_sfe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/falcon_sfe/base/6_final.odb"
-gds = "build/flow/results/asap7/falcon_sfe/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -19,5 +23,37 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SCAN PORTS
+# The project's own budget: 40% of the period of the chain's clock, as on the point port.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset passes a two-flop synchronizer of its own domain on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.req", "u_config_cdc.ack", "u_snapshot_cdc.req", "u_snapshot_cdc.ack"]
+reason = "four-phase request and acknowledge of the configuration and snapshot crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.dst_data", "u_snapshot_cdc.dst_data"]
+reason = "held words, loaded only while their crossing is idle and taken on its synchronized request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin before placement and stitched into eight chains after it"

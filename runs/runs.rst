@@ -1,0 +1,38 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is at SS with 5% OCV and 28 ps uncertainty; before the clock tree it is with ideal clocks. Figures that rest on the SRAM's typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - r1
+     - before 463c071
+     - placement
+     - -256.3
+     - -3,194.7
+     - not run
+     - not run
+     - not run
+     - 7,914 synthesized
+     - r1_place.rst
+   * - r2
+     - 463c071
+     - placement
+     - +7.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,923 synthesized
+     - r2_place.rst
