@@ -179,7 +179,7 @@ A way matches the point when all of the following hold:
 - distance: with ``d = p' - x`` for each axis, every ``|d|`` is at most 4,092 and ``dx^2 + dy^2 + dz^2 <= (4r)^2``, where r is the surfel's radius;
 - normal: ``nx'*snx + ny'*sny + nz'*snz > DOT_MIN << 11``, where ``sn`` is the surfel normal and the products are of the 12-bit signed values.
 
-The limit of 4,092 is ``4 x 1023``, so a longer difference can never pass and is rejected before any multiplier.
+The limit of 4,092 is ``4 x 1023``, so a longer difference can never pass and is rejected before any multiplier. Because ``n' = n << 2``, the dot product moves in steps of 4 for a fixed surfel normal.
 
 Select
 ~~~~~~
@@ -252,7 +252,7 @@ The node executes a ring frame whose ``addr[15:8]`` equals ``RING_NODE_ID`` (def
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``FLUSH``: write 1 to request a flush. Reads 1 until the request has been sent to the core
+     - bit 0 ``FLUSH``: write 1 to request a flush. Reads 1 from the write until the core's acknowledge of the transfer that carries the request has reached the ring side
    * - 0x02
      - ``VOXEL_SHIFT``
      - RW
@@ -299,7 +299,7 @@ A frame is one ``ring_clk`` cycle with ``ring_in_valid`` high. It leaves on ``ri
 Configuration and counters crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``CTRL``, ``VOXEL_SHIFT`` and ``DOT_MIN`` live in the ring domain. A write to any of them marks the configuration to be sent. When the crossing is idle, the three are copied into a held register and passed to the core by a four-phase request and acknowledge. A write during a transfer is sent by a second transfer once the first has finished, so the core always ends with the last values written.
+``CTRL``, ``VOXEL_SHIFT`` and ``DOT_MIN`` live in the ring domain. A write to any of them marks the configuration to be sent. When the crossing is idle, the three are copied into a held register and passed to the core by a four-phase request and acknowledge. A write during a transfer is sent by a second transfer once the first has finished, so the core ends with the last values written unless a ring reset cancels a transfer (see Resets).
 
 The core applies a configuration only when it holds no point: it lowers ``pt_ready``, issues and writes back every accepted point, loads the new values, runs the flush walk if one was requested, and raises ``pt_ready``. Every point is therefore processed under one configuration, the one in force when it was accepted.
 
