@@ -16,21 +16,21 @@ include flow/flow.mk
 
 # CHECKS
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/function
 
+# Placement runs its own checks and the floorplan check, and fails with them.
 ci-flow: place
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
 
 ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES) --out build/signoff/early
 
 ci: ci-function ci-flow ci-early
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/falcon_sfe
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/falcon_sfe
 
 clean:
 	rm -rf build/flow build/signoff
