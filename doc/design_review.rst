@@ -36,12 +36,12 @@ The plan was reviewed against the requirements before design work, by working co
      - A request toggle in the configuration crossing left the core on defaults after a core reset, and made the core reload after a ring reset that followed an odd number of writes.
      - serious
      - Four-phase handshakes that a reset returns to idle, a held data register that no reset changes, and a core request for the configuration on leaving reset.
-     - ``reset_core``, ``reset_ring``: each reset alone after an odd and an even number of writes, in mid-traffic
+     - ``reset_core``, ``reset_ring``, ``reset_sweep``: each reset alone after an odd and an even number of writes, in mid-traffic
    * - DR-6
      - ``rst_n`` fell between edges with ``pt_valid`` high, and a synchronously reset ``pt_ready`` let a transfer complete into a cleared buffer.
      - serious
      - Superseded by R2-1. The ports close from flops one cycle before the logic is reset and open one cycle after release, so a transfer completes into running logic or not at all.
-     - ``reset_core``, ``reset_ring``: reset asserted between edges with a transfer pending on each interface
+     - ``reset_edge``: reset asserted between edges with a transfer pending on each interface
    * - DR-7
      - The locked ceiling of 104,000 cells lets synthesis hold up to 156,000 logic cells, three times the estimate.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work, by working co
      - ``ring_rst_n`` fell just before the ring edge that loads the held configuration and raises the request. An asynchronously asserted reset reached the data flops but missed the request flop, and the core took a half-reset configuration. The asynchronously gated port signals could also fall inside a running neighbour's setup window.
      - serious
      - Both edges of each reset pass the two-flop synchronizer, so every flop sees the reset at one timed edge. The port enables close one cycle ahead of the logic reset. The held data register has no reset and loads only when the crossing is idle. The minimum reset length covers the extra cycle.
-     - ``reset_ring`` and ``reset_both``: resets started at every cycle of a transfer between the clocks
+     - ``reset_sweep``: resets of the minimum length, alone and together, started across every cycle of both handshakes
    * - R2-2
      - A flush that stops issue while accepted points wait in the hold queue either misses them or hangs.
      - serious

@@ -9,7 +9,7 @@ SRAM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # DESIGN
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/NLDM/fakeram_256x128.lib
 
@@ -42,5 +42,30 @@ export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SFE_SCAN_CHAINS = 8
-export SKIP_REPORT_METRICS = 0
+export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
+
+# CORNERS
+# Repair sees SS for setup and FF for hold. The SRAM has its typical view in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SFE_FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

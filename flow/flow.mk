@@ -1,10 +1,13 @@
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/falcon_sfe/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/falcon_sfe/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/falcon_sfe/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_RTL_DIR ?= $(CURDIR)/rtl
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 OPENROAD_PYTHON = openroad -no_init -no_splash -threads 1 -exit -python
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
@@ -15,36 +18,84 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	RTL_DIR=$(FLOW_RTL_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-SYNTH_INPUTS = $(wildcard $(FLOW_RTL_DIR)/*.sv) $(wildcard constraints/*.sdc) flow/config.mk
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/detail_place.tcl flow/pins.tcl flow/scan_stitch.tcl
-CHECK_INPUTS = flow/place_checks.tcl scripts/check_floorplan.py flow/config.mk
+# STAGE INPUTS
+# Each stage restarts when the content of its files or of its sections of
+# config.mk changes. A stamp holds their digests and is rewritten only when they
+# differ, so its date moves only with its content.
+FLOW_SDC = constraints/flow.sdc
+FLOW_SDC_FILES = $(FLOW_SDC) $(shell sed -n 's/^source \(constraints\/[a-z_]*\.sdc\)$$/\1/p' $(FLOW_SDC))
+SYNTH_FILES = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
+FLOORPLAN_FILES = flow/columns.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_FILES = flow/columns.tcl flow/pins.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+CTS_FILES = flow/clock_tree.tcl flow/cts_repair.tcl
+FINAL_FILES = flow/final_layers.tcl flow/final_timing.tcl
+CHECK_FILES = flow/place_checks.tcl scripts/check_floorplan.py signoff/falcon_sfe.limits.toml
 
-.PHONY: synth floorplan place flow-clean
+define content_stamp
+@mkdir -p $(FLOW_STAMPS)
+@{ sha1sum $(1) /dev/null; \
+	for section in $(2); do sed -n "/^# $$section\$$/,/^\$$/p" flow/config.mk; done | sha1sum; \
+	echo '$(3)' | sha1sum; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(FLOW_STAMPS)/synth.sha1: FORCE
+	$(call content_stamp,$(SYNTH_FILES),DESIGN SYNTHESIS,$(FLOW_DONT_USE))
+$(FLOW_STAMPS)/constraints.sha1: FORCE
+	$(call content_stamp,$(FLOW_SDC_FILES),,)
+$(FLOW_STAMPS)/floorplan.sha1: FORCE
+	$(call content_stamp,$(FLOORPLAN_FILES),FLOORPLAN,)
+$(FLOW_STAMPS)/place.sha1: FORCE
+	$(call content_stamp,$(PLACE_FILES),PLACEMENT CORNERS,)
+$(FLOW_STAMPS)/checks.sha1: FORCE
+	$(call content_stamp,$(CHECK_FILES) $(FLOW_SDC_FILES) constraints/func.sdc constraints/shift.sdc constraints/modes.sdc,,)
+$(FLOW_STAMPS)/cts.sha1: FORCE
+	$(call content_stamp,$(CTS_FILES),CLOCK.TREE,)
+$(FLOW_STAMPS)/grt.sha1: FORCE
+	$(call content_stamp,,GLOBAL.ROUTE,)
+$(FLOW_STAMPS)/route.sha1: FORCE
+	$(call content_stamp,,DETAILED.ROUTE,)
+$(FLOW_STAMPS)/final.sha1: FORCE
+	$(call content_stamp,$(FINAL_FILES),FINISH,)
+$(FLOW_STAMPS)/image.sha1: FORCE
+	$(call content_stamp,flow/layout_image.py,,)
+
+.PHONY: FORCE synth floorplan place cts grt route final power-sources flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-place: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/place_checks.ok $(FLOW_REPORTS)/3_place.png
+place: $(PLACED_ODB) $(FLOW_REPORTS)/place_checks.ok $(FLOW_REPORTS)/3_place.png
+cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/4_cts.png
+grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_REPORTS)/5_1_grt.png $(FLOW_REPORTS)/5_1_grt_congestion.png
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FINAL_ODB) $(FINAL_GDS) $(FLOW_REPORTS)/6_final.png
 
 # SYNTHESIS
-$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
+# The netlist depends on the RTL and the synthesis settings only, since the
+# clock period for mapping is set in config.mk. The constraints are read into
+# the database afterwards.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha1
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/constraints.sha1
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
 
 # FLOORPLAN, MACROS, TAPS, GRID
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha1
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
 # PLACEMENT
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha1
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
 
 # PLACEMENT CHECKS
 # The ORFS run target hides the script's exit status, so each mode's check
 # leaves a marker only when it passes.
-$(FLOW_REPORTS)/place_checks.ok: $(FLOW_RESULTS)/3_place.odb $(CHECK_INPUTS)
+$(FLOW_REPORTS)/place_checks.ok: $(PLACED_ODB) $(FLOW_STAMPS)/checks.sha1
 	rm -f $@ $(FLOW_REPORTS)/3_place_checks_*.ok
 	for mode in func shift; do \
 		SFE_CHECK_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl \
@@ -56,9 +107,42 @@ $(FLOW_REPORTS)/place_checks.ok: $(FLOW_RESULTS)/3_place.odb $(CHECK_INPUTS)
 		> $(FLOW_LOGS)/3_8_check_floorplan.log 2>&1 || { cat $(FLOW_LOGS)/3_8_check_floorplan.log; exit 1; }
 	touch $@
 
-# PICTURE
-$(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.odb flow/layout_image.py
-	$(OPENROAD_PYTHON) flow/layout_image.py $< $@ > $(FLOW_LOGS)/3_9_image.log 2>&1
+# CLOCK TREE AND REPAIR
+$(FLOW_RESULTS)/4_cts.odb: $(PLACED_ODB) $(FLOW_STAMPS)/cts.sha1
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+# GLOBAL ROUTE
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha1
+	rm -f $(FLOW_RESULTS)/5_1_grt*.odb $(FLOW_REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt
+
+# DETAILED ROUTE
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha1
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FILL, FINAL REPORT, GDS
+$(FINAL_ODB): $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha1
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) do-gds
+
+# BUMP FEED POINTS
+power-sources: signoff/falcon_sfe.power.toml
+
+signoff/falcon_sfe.power.toml: $(FINAL_ODB) scripts/power_sources.py
+	$(OPENROAD_PYTHON) scripts/power_sources.py $(FINAL_ODB) $@
+
+# PICTURES
+$(FLOW_REPORTS)/%.png: $(FLOW_RESULTS)/%.odb $(FLOW_STAMPS)/image.sha1
+	$(OPENROAD_PYTHON) flow/layout_image.py $< $@ > $(FLOW_LOGS)/$*_image.log 2>&1
+
+$(FLOW_REPORTS)/5_1_grt_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb flow/congestion_image.py
+	$(OPENROAD_PYTHON) flow/congestion_image.py $< $(FLOW_RESULTS)/route.guide $@ \
+		$(FLOW_REPORTS)/5_1_grt_congestion.txt > $(FLOW_LOGS)/5_1_grt_congestion.log 2>&1
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -1,4 +1,4 @@
-include = "signoff/falcon_sfe.limits.toml"
+include = ["signoff/falcon_sfe.limits.toml", "signoff/falcon_sfe.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,51 @@
+# OWN CHECKS
+# Each check reads the database that CHECK_ODB names and fails when it is
+# missing. None of them builds it.
+CHECK_ODB ?= $(FINAL_ODB)
+OWN_WORK = build/own
+OPENROAD_TCL = openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: own-checks check-scan check-four-state check-vt views
+
+own-checks: check-scan check-four-state check-vt
+
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --odb $(CHECK_ODB) --work $(OWN_WORK)/scan
+
+check-four-state:
+	scripts/four_state.sh rtl $(OWN_WORK)/four_state
+
+check-vt:
+	@mkdir -p $(OWN_WORK) $(FLOW_REPORTS)
+	SFE_ODB=$(CHECK_ODB) SFE_REPORT=$(FLOW_REPORTS)/$(basename $(notdir $(CHECK_ODB)))_vt_mix.txt \
+		$(OPENROAD_TCL) scripts/vt_mix.tcl > $(OWN_WORK)/vt_mix.log 2>&1 \
+		|| { grep -v STA-1212 $(OWN_WORK)/vt_mix.log | tail -20; exit 1; }
+	@grep -v STA-1212 $(OWN_WORK)/vt_mix.log | sed -n '/^database/,$$p'
+
+# HAND-OFF VIEWS
+# The scan check runs first, so that the chain table handed over belongs to a
+# netlist whose chains shift.
+VIEWS_DIR = build/views
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+
+views: check-scan
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	test -f $(FINAL_GDS) || { echo "FAIL no GDS at $(FINAL_GDS)"; exit 1; }
+	SFE_VIEW_STEP=layout SFE_VIEWS=$(VIEWS_DIR) SFE_ODB=$(CHECK_ODB) \
+		$(OPENROAD_TCL) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+		SFE_VIEW_STEP=corner SFE_VIEW_CORNER=$$corner SFE_VIEWS=$(VIEWS_DIR) SFE_ODB=$(CHECK_ODB) \
+			$(OPENROAD_TCL) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+		SFE_VIEW_STEP=sdc SFE_VIEW_MODE=$$mode SFE_VIEWS=$(VIEWS_DIR) SFE_ODB=$(CHECK_ODB) \
+			$(OPENROAD_TCL) flow/views.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 \
+			|| { tail -20 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/falcon_sfe.gds
+	cp $(OWN_WORK)/scan/chains.txt $(VIEWS_DIR)/falcon_sfe_scan_chains.txt
+	ls -l $(VIEWS_DIR)
