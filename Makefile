@@ -13,6 +13,7 @@ cases:
 
 # FLOW STAGES
 include flow/flow.mk
+include flow/checks.mk
 
 # CHECKS
 bench:
@@ -29,8 +30,13 @@ ci-early: place
 
 ci: ci-function ci-flow ci-early
 
+# The command's verdict and the project's own checks both decide, so each runs
+# even when the other fails.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/falcon_sfe
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/falcon_sfe || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -26,7 +26,7 @@ check-vt:
 # The scan check runs first, so that the chain table handed over belongs to a
 # netlist whose chains shift.
 VIEWS_DIR = build/views
-VIEW_CORNERS = slow fast
+VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
 
 views: check-scan
