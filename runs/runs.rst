@@ -36,3 +36,33 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - not run
      - 7,923 synthesized
      - r2_place.rst
+   * - r3
+     - 463c071
+     - placement
+     - -497.9
+     - -100,043.5
+     - not run
+     - not run
+     - not run
+     - 7,923 synthesized
+     - r3_fences.rst
+   * - r3b
+     - 463c071
+     - clock tree
+     - -203.6
+     - -229,504.5
+     - +10.4 SS, +8.4 FF
+     - not run
+     - not run
+     - 
+     - r3_fences.rst
+   * - r4
+     - 463c071
+     - global route
+     - -2.2
+     - -2.2
+     - -8.1
+     - 0
+     - not run
+     - 
+     - r4_route.rst

@@ -57,3 +57,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop is swapped for its scan twin before placement and stitched into eight chains after it"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "sfe_fusion"
+text = ["end else if (coord_shifted[23]) begin", "end else if (normal_shifted[13]) begin"]
+reason = "the fused value lies between the old value and the point's, both inside the field, so the saturation guards never act"
