@@ -29,6 +29,8 @@ CONFIG_A = (6, 0x5A8)
 CONFIG_B = (5, 0x300)
 CONFIG_C = (7, 0x400)
 CONFIGS = [DEFAULT, CONFIG_A, CONFIG_B, CONFIG_C]
+SCAN_SHIFT = 9
+LOST_SLOT = 63    # a slot whose boundary is never set, for evictions that a reset may drop
 
 
 class Case:
@@ -646,6 +648,27 @@ def reset_core(ways):
     case.flush()
     case.add_meta(segment1, switch, segment2, count, counters.accepted, counters.fused, counters.inserted,
                   counters.evicted, case.map.counters.evicted, case.map.counters.flushes)
+
+    # scan mode, where both resets come straight from their ports
+    used = set()
+    case.map.configure(SCAN_SHIFT, m.DEFAULT_DOT_MIN)
+    held = len(case.points)
+    collision_set(case, SCAN_SHIFT, used)
+    pending = len(case.points)
+    collision_set(case, SCAN_SHIFT, used, kind=OPTIONAL, slot=LOST_SLOT)
+    probe = len(case.points)
+    case.new_epoch()
+    for _ in range(2):
+        collision_set(case, m.DEFAULT_VOXEL_SHIFT, used)
+    scene.shift = m.DEFAULT_VOXEL_SHIFT
+    while len(case.points) - probe < 80:
+        for point in scene.cluster(30):
+            case.apply(point)
+    end = len(case.points)
+    counters = m.Counters(**vars(case.map.counters))
+    case.flush()
+    case.add_meta(SCAN_SHIFT, held, pending, probe, end, counters.accepted, counters.fused, counters.inserted,
+                  counters.evicted, case.map.counters.evicted, case.map.counters.flushes)
     return case, {}
 
 
@@ -755,6 +778,7 @@ def match(ways):
     case = Case('match', ways, 11)
     rng = case.rng
     phases = []
+    configs = []
     used_buckets = set()
 
     def fresh(shift, centre_voxel=None, negative=False):
@@ -776,6 +800,7 @@ def match(ways):
     def phase(config):
         case.map.configure(*config)
         phases.append(len(case.points))
+        configs.append(config)
 
     def dot_edge(config):
         # A point normal enters as n << 2, so the dot product steps by 4 at the finest. A fused surfel normal is
@@ -899,10 +924,244 @@ def match(ways):
         base = [(v << 11) + 100 for v in voxel]
         seed_and_test(make_point(base, (256, 0, 0), 100, 4, 1), [make_point(base, (nx, 0, 0), 100, 4, 2)])
 
+    # every voxel shift, with buckets shared by voxels of both signs and the extremes
+    for shift in range(16):
+        phase((shift, 0x100))
+        for _ in range(2):
+            collision_set(case, shift, used_buckets)
+
+    # limits with the surfel in every way
+    config = (11, 0x5A8)
+    phase(config)
+    for way in range(case.ways):
+        for _ in range(LIMIT_CASES):
+            for offset in (0, 1):
+                dot_case(case, config, way, offset, used_buckets)
+                distance_case(case, config, way, offset, used_buckets)
+
+    # reciprocal of every confidence and weight sum
+    recip_chains(case, config, used_buckets)
+
     count = len(case.points)
     case.flush()
-    case.add_meta(len(phases), *phases, count, 7, 0x5A8, 1, 0x200, 11, 0xE00)
+    case.add_meta(len(phases), *phases, count, *[value for config in configs for value in config])
     return case, {}
+
+
+# LIMIT CASES
+LIMIT_CASES = 4
+
+
+def free_bucket(case, bucket, used_buckets):
+    return bucket not in used_buckets and all(s.free() for s in case.map.table[bucket])
+
+
+def voxel_range(shift):
+    return -(1 << (19 - shift)), (1 << (19 - shift)) - 1
+
+
+def collision_set(case, shift, used_buckets, kind=REQUIRED, slot=0):
+    """WAYS + 1 points of distinct voxels in one bucket, with both signs on every axis, so that the last one
+    evicts and a point hashed to any other bucket leaves the eviction out."""
+    rng = case.rng
+    low, high = voxel_range(shift)
+    size = 1 << shift
+    members = {}
+    while True:
+        voxel = []
+        for _ in range(3):
+            pick = rng.random()
+            if pick < 0.15:
+                voxel.append(low)
+            elif pick < 0.3:
+                voxel.append(high)
+            elif pick < 0.4:
+                voxel.append(rng.choice((-1, 0)))
+            else:
+                voxel.append(rng.randint(low, high))
+        voxel = tuple(voxel)
+        probe = m.Point(voxel[0] << shift, voxel[1] << shift, voxel[2] << shift, 0, 0, 0, 0, 0, 0)
+        bucket = m.bucket_of(probe, shift)
+        if not free_bucket(case, bucket, used_buckets):
+            continue
+        group = members.setdefault(bucket, [])
+        if voxel in group:
+            continue
+        group.append(voxel)
+        if len(group) > case.ways and all({v[axis] < 0 for v in group} == {False, True} for axis in range(3)):
+            break
+        if len(group) > case.ways:
+            group.pop(0)
+    used_buckets.add(bucket)
+    for index, voxel in enumerate(group):
+        offsets = [rng.choice((0, size - 1, rng.randint(0, size - 1))) for _ in range(3)]
+        point = make_point([(v << shift) + o for v, o in zip(voxel, offsets)], unit_normal(rng),
+                           rng.randint(1, 1023), rng.randint(1, 15), index + 1)
+        assert m.bucket_of(point, shift) == bucket
+        _, outcome = case.apply(point, kind=kind, slot=slot)
+        assert outcome.kind == ('replace' if index == case.ways else 'fill'), outcome.kind
+
+
+def limit_bucket(case, shift, used_buckets, way):
+    """A free bucket and voxel, with the ways below the given one taken by surfels of other voxels."""
+    rng = case.rng
+    low, high = voxel_range(shift)
+    while True:
+        voxel = tuple(rng.randint(low, high) for _ in range(3))
+        probe = m.Point(voxel[0] << shift, voxel[1] << shift, voxel[2] << shift, 0, 0, 0, 0, 0, 0)
+        bucket = m.bucket_of(probe, shift)
+        if free_bucket(case, bucket, used_buckets):
+            break
+    used_buckets.add(bucket)
+    used = {voxel}
+    for _ in range(way):
+        other = voxel_in_bucket(rng, bucket, shift, span=min(200, high), avoid=used)
+        used.add(other)
+        case.apply(voxel_point(rng, other, shift, unit_normal(rng), rng.randint(1, 1023), rng.randint(1, 15), 1),
+                   gap=1)
+    return voxel
+
+
+def check_way(case, point, way, match):
+    bucket = m.bucket_of(point, case.map.voxel_shift)
+    _, outcome = case.apply(point, gap=2)
+    assert (outcome.kind == 'fuse') == match, outcome.kind
+    if match:
+        assert outcome.way == way
+
+
+def dot_case(case, config, way, offset, used_buckets):
+    """A surfel normal off the grid of four, and a point normal with its dot product exactly on DOT_MIN << 11
+    (offset 0) or one step of 4 above it (offset 1)."""
+    rng = case.rng
+    shift, dot_min = config
+    threshold = m.signed(dot_min, 12) << 11
+    while True:
+        normal = unit_normal(rng)
+        blend_normal = tilt(normal, rng, 0.15)
+        weights = rng.randint(1, 15), rng.randint(1, 15)
+        voxel = (0, 0, 0)
+        base = [(v << shift) + (1 << (shift - 1)) for v in voxel]
+        seed = make_point(base, normal, 300, weights[0], 1)
+        blend = make_point(base, blend_normal, 300, weights[1], 2)
+        if m.matches(blend, m.new_surfel(seed), *config) is None:
+            continue
+        surfel = m.fuse(blend, m.new_surfel(seed))
+        a, b, c = surfel.nx, surfel.ny, surfel.nz
+        target = (threshold + 4 * offset) // 4
+        if c == 0 or target % math.gcd(a, b, c):
+            continue
+        for _ in range(20000):
+            nx, ny = rng.randint(-511, 511), rng.randint(-511, 511)
+            rest = target - nx * a - ny * b
+            if rest % c == 0 and -511 <= rest // c <= 511:
+                break
+        else:
+            continue
+        test_normal = (nx, ny, rest // c)
+        break
+    voxel = limit_bucket(case, shift, used_buckets, way)
+    base = [(v << shift) + rng.randint(0, (1 << shift) - 1) for v in voxel]
+    seed = make_point(base, normal, 300, weights[0], 1)
+    blend = make_point(base, blend_normal, 300, weights[1], 2)
+    test = make_point(base, test_normal, 300, rng.randint(1, 15), 3)
+    assert sum(p * q for p, q in zip(test.normal(), (a, b, c))) == threshold + 4 * offset
+    case.apply(seed, gap=2)
+    check_way(case, blend, way, True)
+    check_way(case, test, way, offset == 1)
+
+
+def solve_distance(rng, goal, residues, limit):
+    """Differences with the given residues modulo 4 whose squares add up to goal, each at most limit."""
+    order = [0, 1, 2]
+    rng.shuffle(order)
+    for _ in range(20):
+        first = rng.randint(-min(limit, math.isqrt(goal)), min(limit, math.isqrt(goal)))
+        first += (residues[order[0]] - first) % 4
+        rest = goal - first * first
+        if rest < 0:
+            continue
+        top = min(limit, math.isqrt(rest))
+        start = rng.randint(-top, top)
+        for step in range(2 * top + 1):
+            second = -top + (start + top + step) % (2 * top + 1)
+            if (second - residues[order[1]]) % 4:
+                continue
+            left = rest - second * second
+            if left < 0:
+                continue
+            third = math.isqrt(left)
+            if third * third != left or third > limit:
+                continue
+            for value in (third, -third):
+                if (value - residues[order[2]]) % 4 == 0:
+                    found = [0, 0, 0]
+                    found[order[0]], found[order[1]], found[order[2]] = first, second, value
+                    return found
+    return None
+
+
+def distance_case(case, config, way, offset, used_buckets):
+    """A fused surfel and a point with the squared distance exactly on (4r)^2 (offset 0) or one above it
+    (offset 1), with large differences on every axis.
+
+    The surfel is kept on the grid of four for offset 0 and moved off it for offset 1. Differences off the grid
+    never add up to a multiple of 16 such as (4r)^2, and differences on it never reach an odd sum.
+    """
+    rng = case.rng
+    shift, _ = config
+    size = 1 << shift
+    while True:
+        radius = rng.randint(700, 1023) if rng.random() < 0.8 else rng.randint(100, 700)
+        normal = unit_normal(rng)
+        centre = [size // 2 + rng.randint(-3, 3) for _ in range(3)]
+        seed = make_point(centre, normal, radius, rng.randint(1, 15), 1)
+        blend = make_point([c + rng.randint(-3, 3) for c in centre], normal, radius, rng.randint(1, 15), 2)
+        surfel = m.fuse(blend, m.new_surfel(seed))
+        residues = [-s % 4 for s in (surfel.x, surfel.y, surfel.z)]
+        if (residues == [0, 0, 0]) != (offset == 0):
+            continue
+        if sum((r * r) % 8 for r in residues) % 8 != ((4 * radius) ** 2 + offset) % 8:
+            continue
+        found = solve_distance(rng, (4 * radius) ** 2 + offset, residues, m.DIFF_MAX)
+        if found is None:
+            continue
+        position = [(d + s) // 4 for d, s in zip(found, (surfel.x, surfel.y, surfel.z))]
+        if any(not 0 <= q < size for q in position):
+            continue
+        break
+    voxel = limit_bucket(case, shift, used_buckets, way)
+    move = [v << shift for v in voxel]
+    seed = make_point([c + o for c, o in zip(centre, move)], normal, radius, seed.weight, 1)
+    blend = make_point([b + o for b, o in zip((blend.x, blend.y, blend.z), move)], normal, radius, blend.weight, 2)
+    test = make_point([q + o for q, o in zip(position, move)], normal, radius, rng.randint(1, 15), 3)
+    case.apply(seed, gap=2)
+    check_way(case, blend, way, True)
+    assert m.distance_squared(test, case.map.table[m.bucket_of(test, shift)][way]) == (4 * radius) ** 2 + offset
+    check_way(case, test, way, offset == 0)
+
+
+def recip_chains(case, config, used_buckets):
+    """One surfel for each starting weight from 1 to 15, fused at weight 15 up to and past the confidence
+    limit, so that every sum of confidence and weight from 16 to 255 is taken."""
+    rng = case.rng
+    shift, _ = config
+    size = 1 << shift
+    chains = []
+    for start in range(1, 16):
+        voxel = limit_bucket(case, shift, used_buckets, 0)
+        centre = [(v << shift) + size // 2 for v in voxel]
+        normal = unit_normal(rng)
+        chains.append((centre, normal, [start] + [15] * ((240 - start + 14) // 15 + 1)))
+    for step in range(max(len(weights) for _, _, weights in chains)):
+        for centre, normal, weights in chains:
+            if step >= len(weights):
+                continue
+            offsets = [rng.randint(-200, 200) for _ in range(3)] if step else [0, 0, 0]
+            point = make_point([c + o for c, o in zip(centre, offsets)], tilt(normal, rng, 0.03), 1023,
+                               weights[step], step & 0xFF)
+            _, outcome = case.apply(point)
+            assert outcome.kind == ('fuse' if step else 'fill'), outcome.kind
 
 
 RUNS = [workload, rate, hazard, evict, flush, ring, reset_core, reset_ring, reset_edge, reset_sweep, match]

@@ -69,6 +69,7 @@ module falcon_sfe_tb;
   logic [15:0] ring_out_addr;
   logic [31:0] ring_out_data;
   logic [7:0] scan_out;
+  logic scan_mode = 1'b0;
 
   falcon_sfe dut (
     .clk(clk),
@@ -92,7 +93,7 @@ module falcon_sfe_tb;
     .ring_out_addr(ring_out_addr),
     .ring_out_data(ring_out_data),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -445,6 +446,10 @@ module falcon_sfe_tb;
       if (monitors_on && core_reset_edges >= 4 && (pt_ready === 1'b1 || ev_valid === 1'b1))
         fail($sformatf("port open at clk edge %0d after rst_n fell (pt_ready %b, ev_valid %b)", core_reset_edges,
                        pt_ready, ev_valid));
+      // With scan_mode the synchronizer is bypassed, so the ports close from the first edge.
+      if (monitors_on && scan_mode && core_reset_edges >= 1 && (pt_ready !== 1'b0 || ev_valid !== 1'b0))
+        fail($sformatf("scan mode: port open at clk edge %0d after rst_n fell (pt_ready %b, ev_valid %b)",
+                       core_reset_edges, pt_ready, ev_valid));
       if (monitors_on && core_reset_edges == 3 && pt_valid && pt_ready === 1'b1)
         edge3_points++;
       if (monitors_on && core_reset_edges == 3 && ev_valid === 1'b1 && ev_ready === 1'b1)
@@ -529,6 +534,9 @@ module falcon_sfe_tb;
     if (monitors_on) begin
       if (ring_reset_edges >= 4 && ring_out_valid === 1'b1)
         fail($sformatf("ring_out_valid high at ring_clk edge %0d after ring_rst_n fell", ring_reset_edges));
+      if (scan_mode && ring_reset_edges >= 1 && ring_out_valid !== 1'b0)
+        fail($sformatf("scan mode: ring_out_valid %b at ring_clk edge %0d after ring_rst_n fell", ring_out_valid,
+                       ring_reset_edges));
       if (ring_reset_edges == 3 && ring_out_valid === 1'b1)
         edge3_frames++;
       if (ring_flight.size() > 0 && ring_flight_edge[0] == ring_edge - 2) begin
@@ -713,7 +721,15 @@ module falcon_sfe_tb;
 
   task automatic flush_map();
     longint start;
-    ring_write(REG_CTRL, 32'h1);
+    int write_id;
+    int read_id;
+    logic [31:0] value;
+
+    // CTRL.FLUSH reads 1 in the frames right after the write, before the acknowledge can cross back
+    ring_send(1, NODE, REG_CTRL, 32'h1, 0, 0, write_id);
+    ring_send(0, NODE, REG_CTRL, $urandom, 1, 32'h1, read_id);
+    ring_send(0, NODE, REG_CTRL, $urandom, 1, 32'h1, read_id);
+    ring_wait(write_id, value);
     start = cycle;
     while (pt_ready === 1'b1) begin
       @(posedge clk);
@@ -731,7 +747,10 @@ module falcon_sfe_tb;
     $display("flush: pt_ready low for %0d cycles", cycle - start);
     if (cycle - start < 512 * ways - 16)
       fail($sformatf("flush walk took %0d cycles, less than 512 x WAYS", cycle - start));
+    ring_wait(read_id, value);
     wait_quiet();
+    #(100.0);
+    ring_expect(REG_CTRL, 0);
   endtask
 
   task automatic check_counters(int accepted_value, int fused_value, int inserted_value, int evicted_value,
@@ -1136,6 +1155,51 @@ module falcon_sfe_tb;
     check_counters(meta[4], meta[5], meta[6], meta[7], 0);
     flush_map();
     check_counters(meta[4], meta[5], meta[6], meta[8], meta[9]);
+    run_scan_resets();
+  endtask
+
+  // Both resets in scan mode, taken straight from their ports
+  task automatic run_scan_resets();
+    scan_mode = 1'b1;
+    ev_mode = 0;
+    ring_write(REG_VOXEL_SHIFT, meta[10]);
+    wait_config();
+
+    // ring reset with frames in flight; the core keeps the shift that it took
+    ring_noise = 1;
+    repeat (4) @(posedge ring_clk);
+    #(ring_period_ns * 0.4);
+    ring_rst_n = 1'b0;
+    #(50.0);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_noise = 0;
+    ring_expect(REG_VOXEL_SHIFT, 7);
+    ring_expect(REG_ID, 32'h5346_0100 | ways);
+    feed(meta[11], meta[12]);
+    wait_quiet();
+    check_evictions(meta[12], "scan mode, shift kept over the ring reset");
+
+    // core reset with an eviction waiting and the point port open
+    ev_mode = 2;
+    feed(meta[12], meta[13]);
+    wait_accepted(10000);
+    cycles(100);
+    if (ev_valid !== 1'b1 || pt_ready !== 1'b1)
+      fail("scan mode: no eviction waiting before the core reset");
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    #(50.0);
+    rst_n = 1'b1;
+    ev_mode = 0;
+    wait_ready(5000);
+    feed(meta[13], meta[14]);
+    wait_quiet();
+    check_evictions(meta[14], "scan mode, after the core reset");
+    check_counters(meta[15], meta[16], meta[17], meta[18], 0);
+    flush_map();
+    check_counters(meta[15], meta[16], meta[17], meta[19], meta[20]);
+    scan_mode = 1'b0;
   endtask
 
   task automatic run_reset_ring();

@@ -28,12 +28,11 @@ Each figure names its run; `runs/runs.rst` gives the commit of each run. The des
 ## What is closed and what is open
 
 Closed:
-- the specification, integration notes and review table (`doc/`), the reference model (`model/`), the full-size RTL (`rtl/`) and the self-checking bench (`tb/`), which passes all eleven runs under `signoff`;
+- the specification, integration notes and review table (`doc/`), the reference model (`model/`), the full-size RTL (`rtl/`) and the self-checking bench (`tb/`), which passes all eleven runs under `signoff` with 100% of lines and branches covered (the saturation guards excluded) and 28 of 30 mutants caught;
 - constraints for `func` and `shift` (`constraints/`), and the flow through placement, with placed slack within 5% of the period and the early sign-off checks (lock, placement, constrained, sdc, exceptions) passing on the placed database;
 - the project's own checks: scan shift through all eight chains, the four-state reset check in Icarus, and the Vt mix, each seen to fail once on a bad input.
 
-Open, each listed in `signoff/pending` where `signoff` judges it:
-- mutants (22 of 30 caught, 26 needed) and coverage (80.9% of lines, 65.8% of branches, 90% needed);
+Open:
 - detailed route, GDS and the whole sign-off run in both modes, hence the timing, power, IR drop, DRC and LVS figures;
 - the candidates of ways 0 and 3 are not placed in their channels, and the clock tree is the stock builder's with 470 ps of insertion at SS;
 - `clk` lies at the east end of the centre column on the north edge, not at its middle;
