@@ -66,3 +66,13 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - not run
      - 
      - r4_route.rst
+   * - r5
+     - 0ad23a4
+     - GDS
+     - -5.5
+     - -5.5
+     - -6.0 FF
+     - 0
+     - 0
+     - 10,298 placed
+     - r5_final.rst

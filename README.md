@@ -2,41 +2,42 @@
 
 Falcon-SFE is the surfel map fusion engine of a lidar SLAM SoC. It takes map-frame points on a 112-bit valid/ready stream, hashes each to one of 512 buckets in two banks, tests the bucket's four ways in parallel, fuses the point into the nearest matching surfel or writes it as a new one, and sends displaced surfels on a 128-bit eviction stream. It is one flat ASAP7 block, `falcon_sfe`, at 938 ps (1.066 GHz) with eight 256x128 SRAMs, built with OpenROAD-flow-scripts and the project's own hooks.
 
-![Layout after the clock tree, run r4](runs/r4_cts.png)
+![Routed layout, run r5](runs/r5_final.png)
 
-Run r4 after the clock tree (commit 0ad23a4): SRAM pairs in purple with their channels between them, the centre column in the middle and the ring column on the west edge. Cells of ways 0 and 3 sit in the centre column rather than their channels (see `runs/r3_fences.rst`).
+Routed and filled layout of run r5 (commit 0ad23a4): SRAM pairs in purple with their channels between them, the centre column in the middle and the ring column on the west edge.
 
 ## Targets and results
 
-Each figure names its run; `runs/runs.rst` gives the commit of each run. The design is flat, so the block's own timing is its flat timing. It is not signed off: the whole sign-off run on a routed database is still open.
+Each figure comes from the whole `signoff` run on the routed database of run r5, unless the row names another run; `runs/runs.rst` gives each run's commit. The design is flat, so the block's own timing is its flat timing. It is not signed off: `signoff` ends SIGNOFF FAIL on the misses listed in `signoff/pending`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Met |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 938 ps, WNS >= 0 | -2.2 ps after global route and repair (flow estimate, not sign-off) | r4 |
-| Scan shift at SS | 10 ns | +85.7 ps placed, ideal clocks | r2 |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | -8.1 ps after global route (flow estimate) | r4 |
-| Throughput, clustered workload | >= 250 M points/s | 614.5 | bench |
-| Throughput, one bank | >= 533 M points/s | 553.2 | bench |
-| Throughput, alternating banks | >= 1,066 M points/s | 1,068.5 | bench |
-| Outline | about 5 : 1, 54% start | 438.9 x 84.24 um core, 5.21 : 1, 54.0% | r2 |
-| Cells | about 52,000 placed (estimate) | 58,209 placed, 71,784 after the clock tree and hold repair | r2, r4, `runs/sizing.rst` |
-| Static IR drop | 2% per rail | not run | |
-| Vt mix | SLVT <= 35%, RVT >= 30% by count | RVT 88.2%, LVT 6.3%, SLVT 5.4% after the clock tree | r4 |
-| TT leakage | record only | 1.08 mW after the clock tree, 95% of it SRAM (estimate, typical-only SRAM view) | r4 |
-| Routing | M2-M7 signals, M8-M9 supply | global route without overflow; detailed route not finished | r4 |
+| Setup at SS, 5% OCV, 938 ps, 28 ps uncertainty (func) | >= 0 | -5.5 ps on 1 of 23,223 endpoints | no |
+| Setup in shift at SS, 10 ns | >= 0 | -3.3 ps, rst_n to ev_valid | no |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +5.4 ps SS, -6.0 ps FF on 5 scan endpoints | no |
+| Clock-pin slew at TT | <= 60 ps | 139.5 ps on 197 of 11,052 pins | no |
+| Port registers from the mean clock arrival | <= 46.9 ps | 50.8 ps at SS on 8 of 378 | no |
+| Throughput, clustered workload | >= 250 M points/s | 614.5 | yes |
+| Throughput, one bank | >= 533 M points/s | 553.2 | yes |
+| Throughput, alternating banks | >= 1,066 M points/s | 1,068.5 | yes |
+| Outline | about 5 : 1, 54% start | 438.9 x 84.24 um core, 5.21 : 1, 54.0% start, 58.6% final | yes |
+| Cells | about 52,000 (estimate) | 74,127 placed (see `runs/sizing.rst`) | over |
+| Static IR drop at TT, bump feed points | <= 2% per rail | VDD 2.85%, VSS 2.33% | no |
+| Vt mix by count | SLVT <= 35%, RVT >= 30% | RVT 87.4%, LVT 6.5%, SLVT 6.1% | yes |
+| TT leakage (record) | | 1.10 mW, 95% SRAM (estimate) | |
+| Power on the workload at TT | | 78.9 mW | |
+| Routing, DRC, LVS | clean, M2-M7 signals | 0 router violations, DRC and LVS pass | yes |
+| Bench, coverage, mutants, gate simulation, equivalence | `signoff` bars | pass; 100% lines and branches, 28 of 30 mutants | yes |
+| RTL against the final netlist | `signoff` rtl | 4 registers differ | no |
 
 ## What is closed and what is open
 
 Closed:
-- the specification, integration notes and review table (`doc/`), the reference model (`model/`), the full-size RTL (`rtl/`) and the self-checking bench (`tb/`), which passes all eleven runs under `signoff` with 100% of lines and branches covered (the saturation guards excluded) and 28 of 30 mutants caught;
-- constraints for `func` and `shift` (`constraints/`), and the flow through placement, with placed slack within 5% of the period and the early sign-off checks (lock, placement, constrained, sdc, exceptions) passing on the placed database;
-- the project's own checks: scan shift through all eight chains, the four-state reset check in Icarus, and the Vt mix, each seen to fail once on a bad input.
+- the specification, integration notes and review table (`doc/`), the reference model (`model/`), the full-size RTL (`rtl/`) and the self-checking bench (`tb/`);
+- constraints for `func` and `shift`, and the flow from RTL to GDS, with the early sign-off checks in CI on the placed database;
+- the project's own checks: scan shift through all eight chains, the four-state reset check in Icarus and the Vt mix, each seen to fail once on a bad input.
 
-Open:
-- detailed route, GDS and the whole sign-off run in both modes, hence the timing, power, IR drop, DRC and LVS figures;
-- the candidates of ways 0 and 3 are not placed in their channels, and the clock tree is the stock builder's with 470 ps of insertion at SS;
-- `clk` lies at the east end of the centre column on the north edge, not at its middle;
-- the placed count is 28% or more over the 52,000-cell estimate (see `runs/sizing.rst`).
+Open, each in `signoff/pending` with its figure and cause: the last timing misses and the slew of the reset bypass net (an ECO stage on the routed database is the next work), clock-pin slew and port-register skew (the project's own trunk is not built), the static drop over the outer way columns, and the `rtl` mismatch on `s6_eligible`. The candidates of ways 0 and 3 are placed in the centre column rather than their channels, `clk` lies at the east end of the centre column, and RTL freeze is not declared.
 
 ## Use
 
