@@ -47,7 +47,7 @@ The whole ``signoff run signoff/falcon_sfe.toml`` on this database, twelve cores
    FAIL  ir       drop/VDD: 2.8473 % (at most 2), 19.9 mV at u_way[3].u_bank1.u_macro
                   drop/VSS: 2.3286 % (at most 2), 16.3 mV at u_way[2].u_bank1.u_macro
    FAIL  rtl      4 of 11533 registers' next states differ from the RTL: u_way[*].u_candidate.s6_eligible
-   ERROR record   runs/signoff.csv has no row for falcon_sfe
+   ERROR record   runs/signoff.csv had no row yet; a second run with --record wrote it (runs/signoff.csv)
 
 Main figures: power 78.9 mW on the workload at TT (leakage 1.10 mW), utilization 58.6%, cell area 10,298 um², 74,127 placed cells, wire length 489,056 um, mean clock latency 438 ps at SS.
 
