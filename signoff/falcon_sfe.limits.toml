@@ -85,3 +85,20 @@ min = 533
 [[goal]]
 figure = "bench_alternating_mpoints_per_s"
 min = 1066
+
+# OUTLINE
+# Fixed at RTL freeze. The core is one upright SRAM tall in whole rows, 84.24 um,
+# and its width gives 54% starting utilization of the frozen netlist's cells,
+# scan growth and SRAMs: 438.21 x 84.24 um. The die adds the ring of 2.16 um on
+# each side, 442.53 x 88.56 um, 39,190.5 um2. The bound leaves 1% for the row
+# and site grid only.
+[[goal]]
+figure = "die_area_um2"
+max = 39600
+
+# About 5 to 1, with the long edges north and south.
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 4.5
+max = 5.5
