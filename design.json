@@ -126,8 +126,8 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "Pipelined ADC-FIR filter design, section 4.2",
-      "Pipelined notch filters (Genesil)"
+      "Design of a 80/250-Msample/s FIR-Filter for a Pipelined ADC-FIR Interface, section 4.2",
+      "A Pipelined Implementation of Notch Filters Using Genesil Silicon Compiler, chapter II, section B"
     ]
   }
 }

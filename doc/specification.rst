@@ -42,7 +42,7 @@ A point enters on the north edge, is hashed to a bucket, reads the ``WAYS`` ways
    * - ``sfe_sync``, ``sfe_reset_sync``, ``sfe_clock_gate``
      - two-flop synchronizer, reset synchronizer, ``ICGx1`` clock gate
 
-The multiply-add arrays follow the carry-save structure of *Pipelined ADC-FIR filter design*, section 4.2: partial products are reduced by rows of full adders, the sum and carry vectors are registered apart until the final adder, and the rounding constant enters as one more partial-product row. The normal format is the fraction format of *Pipelined notch filters (Genesil)*, a sign bit followed by the binary point.
+The multiply-add arrays follow the carry-save structure of *Design of a 80/250-Msample/s FIR-Filter for a Pipelined ADC-FIR Interface*, section 4.2 (Design 1): partial products are reduced by rows of full adders, the sum and carry vectors are registered apart until the final adder, and the rounding constant enters as one more partial-product row. The normal format is the fixed-point fraction format of *A Pipelined Implementation of Notch Filters Using Genesil Silicon Compiler*, chapter II, section B (Assumptions of Pipeline Notch Filter Design), a sign bit followed by the binary point.
 
 Pipeline
 --------
@@ -199,3 +199,19 @@ Budgets
      - sustained workload, one bank, alternating banks
 
 Port budgets count from the mean clock arrival at the block's registers, which the block's timing model carries as insertion delay. The eviction output registers sit within a few microns of their pins, so that the 440 ps hold the clock to QN, the reset gate on ``ev_valid`` and the output buffer.
+
+Verification
+------------
+
+The self-checking testbench ``tb/falcon_sfe_tb.sv`` feeds the cases in ``tests/cases``, which ``model/gen_cases.py`` derives from the reference model, and checks every eviction, register read and port rule against them. The ``match`` run ends with edge cases for the square arrays of the candidate units. In every way, a surfel gets points at exactly ``d^2 = (4r)^2``, which must fuse, and at ``(4r)^2 + 1``, which must not. The generator models the partial-product array and the carry-save tree, and picks the radii and the ``|d|`` of each axis so that every product term and every full adder sees each of its input patterns. For the radius square that holds for every radius from 1 to 1023. A point exactly on the edge needs every ``|d|`` on the grid of four, so the distance squares see all patterns of such ``|d|`` on both sides of the edge, and those of odd ``|d|`` of 1 or 7 modulo 8 beyond it. That is 696 of the 714 patterns that any ``|d|`` up to 4092 gives.
+
+We answer a surviving mutant with a better test. A mutant stays only where no legal input can tell it from the design, and the reason is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no legal input shows it
+   * - ``rtl/sfe_pipe.sv``, the condition ``rst`` of ``valid <= '0`` stuck at 0, so the stage valids of the central pipe lose their reset
+     - The pipe is 11 stages long and shifts in ``s2_valid``, which has a reset of its own and is 0 from the first reset edge on. Every stray valid bit has therefore left the pipe after 12 reset edges. A legal core reset holds ``rst_n`` low for at least 50 ns, which is 53 ``clk`` edges at 938 ps, and the synchronizer gives the logic edges 5 to N + 2 of a reset that spans N edges, at least 50 reset edges even with one synchronizer stage metastable at each end. With ``scan_mode`` at 1 the logic sees all 53. For the rest of the reset, every register that has a reset is held at its reset value, so the two versions agree again. The registers with no reset that the stray bits load (op fields and point stages of the pipe, the data stages of the candidate units, select and fusion, ``fwd_bucket``) are read only under the valid of their own stage, which is 0 at release in both, and are loaded again before that valid is next set. The busy codes of the issue stage read the pipe only when stage 1 takes a point, which it never does in reset. During the reset the ports are closed by ``port_en``, the eviction FIFO is held empty, and ``sram_ce`` and ``sram_we`` are held at 0. A scratch run of ``reset_core`` with core resets of about 5 ns, far below the minimum, does show the mutant (``INSERTED`` counts the ops that were in flight).

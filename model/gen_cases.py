@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 
 import argparse
+import collections
+import dataclasses
+import functools
 import math
 import os
 import random
@@ -942,10 +945,13 @@ def match(ways):
     # reciprocal of every confidence and weight sum
     recip_chains(case, config, used_buckets)
 
+    # square arrays on both sides of the radius edge, in every way
+    figures = square_edges(case, config, used_buckets)
+
     count = len(case.points)
     case.flush()
     case.add_meta(len(phases), *phases, count, *[value for config in configs for value in config])
-    return case, {}
+    return case, figures
 
 
 # LIMIT CASES
@@ -1162,6 +1168,261 @@ def recip_chains(case, config, used_buckets):
                                weights[step], step & 0xFF)
             _, outcome = case.apply(point)
             assert outcome.kind == ('fuse' if step else 'fill'), outcome.kind
+
+
+# SQUARE ARRAY PATTERNS
+# The candidate squares each |d| and the surfel radius with a folded partial-product array and a carry-save
+# tree (sfe_square_array, sfe_csa_tree). These mirror their structure, so that the edge cases below can pick
+# values that give every product term and every full adder each input pattern that the values can reach.
+def square_rows(value, width):
+    bits = [(value >> i) & 1 for i in range(width)]
+    row_width = 2 * width
+    rows = [0] * ((width + 1) // 2)
+    rows[0] = bits[0]
+    for i in range(width - 1):
+        rows[0] |= (bits[i + 1] & (1 - bits[i])) << (2 * i + 2)
+        rows[0] |= (bits[i + 1] & bits[i]) << (2 * i + 3)
+        for j in range(i + 2, width):
+            column = i + j + 1
+            first = column - width if column > width else 0
+            rows[1 + i - first] |= (bits[i] & bits[j]) << column
+    assert all(row < 1 << row_width for row in rows)
+    return rows
+
+
+def tree_patterns(rows, width, level=0):
+    """Input pattern of every carry-out full adder of the tree, keyed by level, group and bit."""
+    found = set()
+    mask = (1 << width) - 1
+    while len(rows) > 2:
+        groups = len(rows) // 3
+        next_rows = []
+        for group in range(groups):
+            a, b, c = rows[3 * group:3 * group + 3]
+            for k in range(width - 1):
+                found.add((level, group, k, (a >> k) & 1, (b >> k) & 1, (c >> k) & 1))
+            next_rows += [a ^ b ^ c, (((a & b) | (a & c) | (b & c)) << 1) & mask]
+        rows = next_rows + rows[3 * groups:]
+        level += 1
+    return found, (rows[0] + rows[1]) & mask
+
+
+def square_patterns(value, width, tree_width):
+    bits = [(value >> i) & 1 for i in range(width)]
+    found = {('pair', i, j, bits[i], bits[j]) for i in range(width) for j in range(i + 1, width)}
+    rows = square_rows(value, width)
+    adders, total = tree_patterns(rows, tree_width)
+    assert sum(rows) == value * value == total
+    return found | adders
+
+
+@functools.lru_cache(maxsize=None)
+def pattern_table(kind):
+    if kind == 'radius':
+        values = range(1, 1024)
+        return {r: frozenset(square_patterns(r, 10, 20)) for r in values}
+    if kind == 'grid':
+        values = range(0, m.DIFF_MAX + 1, 4)
+    else:
+        values = [d for d in range(1, m.DIFF_MAX + 1) if d % 8 in (1, 7)]
+    return {d: frozenset(square_patterns(d, 12, 27)) for d in values}
+
+
+def pattern_cover(kinds, taken=(), exclude=()):
+    """A short list of values that together reach every pattern that the values of the given kinds reach, less
+    those of the values taken already, and without the excluded values."""
+    table = {}
+    for kind in kinds:
+        table.update(pattern_table(kind))
+    left = set().union(*table.values()).difference(*(table[value] for value in taken if value in table))
+    for value in exclude:
+        table.pop(value, None)
+    left &= set().union(*table.values())
+    chosen = []
+    while left:
+        best = max(table, key=lambda value: len(table[value] & left))
+        chosen.append(best)
+        left -= table[best]
+    return chosen
+
+
+def in_kind(kind, value):
+    return value % 4 == 0 if kind == 'grid' else value % 8 in (1, 7)
+
+
+def split_square(rng, rest, kinds, limit):
+    """Pairs of magnitudes of the given kinds whose squares add up to rest, from a random start."""
+    top = min(limit, math.isqrt(rest))
+    values = [u for u in range(top + 1) if in_kind(kinds[0], u)]
+    start = rng.randrange(len(values)) if values else 0
+    for step in range(len(values)):
+        u = values[(start + step) % len(values)]
+        left = rest - u * u
+        v = math.isqrt(left)
+        if v * v == left and v <= limit and in_kind(kinds[1], v):
+            yield u, v
+
+
+EDGE_PROBES = 6
+
+
+def edge_bucket(case, config, way, radius, offset, odd_axis, queues, used_buckets, reached):
+    """A surfel of the given radius in the given way, and points with d^2 exactly on (4r)^2 (offset 0, weight 0,
+    so that every one fuses and leaves the surfel in place) or one above it (offset 1, radius 1, so that the
+    surfels they insert match none of the later points). Each point takes the next magnitude of the queues that
+    fits on one axis and solves the other two. The surfel sits on the grid of four for offset 0, and off it on
+    one axis for offset 1."""
+    rng = case.rng
+    shift, _ = config
+    size = 1 << shift
+    normal = unit_normal(rng)
+    centre = [size // 2 + rng.randint(-3, 3) for _ in range(3)]
+    seed = make_point(centre, normal, radius, 15, 4)
+    blend = None
+    if offset:
+        for _ in range(1000):
+            step = rng.choice((-1, 1)) * rng.randint(1, min(radius, 8))
+            moved = list(centre)
+            moved[odd_axis] += step
+            trial = make_point(moved, normal, radius, rng.randint(1, 15), 5)
+            surfel = m.fuse(trial, m.new_surfel(seed))
+            position = (surfel.x, surfel.y, surfel.z)
+            if all((position[axis] % 2 == 1) == (axis == odd_axis) and (axis == odd_axis or position[axis] % 4 == 0)
+                   for axis in range(3)):
+                blend = trial
+                break
+        else:
+            raise RuntimeError(f'no surfel off the grid for radius {radius}')
+    kinds = ['odd' if offset and axis == odd_axis else 'grid' for axis in range(3)]
+
+    voxel = limit_bucket(case, shift, used_buckets, way)
+    move = [v << shift for v in voxel]
+    seed = make_point([c + o for c, o in zip(centre, move)], normal, radius, seed.weight, seed.stamp)
+    case.apply(seed, gap=2)
+    if blend is not None:
+        blend = make_point([c + o for c, o in zip((blend.x, blend.y, blend.z), move)], normal, radius, blend.weight,
+                           blend.stamp)
+        check_way(case, blend, way, True)
+    bucket = m.bucket_of(seed, shift)
+    surfel = case.map.table[bucket][way]
+    position = (surfel.x, surfel.y, surfel.z)
+    goal = (4 * radius) ** 2 + offset
+    reached['radius', way, offset].add(radius)
+
+    # a sign for each magnitude that keeps the point inside the voxel, or None
+    def place(magnitudes):
+        difference = []
+        for axis in range(3):
+            signs = [sign for sign in (1, -1) if (sign * magnitudes[axis] + position[axis]) % 4 == 0
+                     and 0 <= (sign * magnitudes[axis] + position[axis]) // 4 - move[axis] < size]
+            if not signs:
+                return None
+            difference.append(rng.choice(signs) * magnitudes[axis])
+        return difference
+
+    probes = []
+    for index in range(EDGE_PROBES):
+        difference = None
+        for turn in range(3):
+            axis = (index + turn) % 3
+            others = [a for a in range(3) if a != axis]
+            for value in queues[axis]:
+                if not in_kind(kinds[axis], value) or value * value > goal:
+                    continue
+                for pair in split_square(rng, goal - value * value, [kinds[a] for a in others], m.DIFF_MAX):
+                    difference = place({axis: value, others[0]: pair[0], others[1]: pair[1]})
+                    if difference is not None:
+                        break
+                if difference is not None:
+                    queues[axis].remove(value)
+                    break
+            if difference is not None:
+                break
+        if difference is None:
+            if probes:
+                break
+            values = [u for u in range(min(m.DIFF_MAX, math.isqrt(goal)) + 1) if in_kind(kinds[0], u)]
+            rng.shuffle(values)
+            for value in values:
+                for pair in split_square(rng, goal - value * value, kinds[1:], m.DIFF_MAX):
+                    difference = place({0: value, 1: pair[0], 2: pair[1]})
+                    if difference is not None:
+                        break
+                if difference is not None:
+                    break
+            else:
+                raise RuntimeError(f'no point on the edge of radius {radius}')
+        target = [(d + c) // 4 for d, c in zip(difference, position)]
+        probes.append(make_point(target, normal, 1023 if offset == 0 else 1, 0 if offset == 0 else 1,
+                                 6 + len(probes)))
+        for axis in range(3):
+            reached['square', way, offset, axis].add(abs(difference[axis]))
+
+    for probe in probes:
+        assert m.bucket_of(probe, shift) == bucket
+        assert m.distance_squared(probe, surfel) == goal
+        check_way(case, probe, way, offset == 0)
+        if offset == 0:
+            surfel = dataclasses.replace(surfel, stamp=probe.stamp)
+        assert case.map.table[bucket][way] == surfel
+
+
+def spare_radius(rng, queues, kinds, offset):
+    for axis, queue in enumerate(queues):
+        others = [kinds[a] for a in range(3) if a != axis]
+        for value in queue:
+            if not in_kind(kinds[axis], value):
+                continue
+            radii = list(range((value + 3) // 4, 1024))
+            rng.shuffle(radii)
+            for radius in radii:
+                rest = (4 * radius) ** 2 + offset - value * value
+                if rest >= 0 and next(split_square(rng, rest, others, m.DIFF_MAX), None):
+                    return radius
+    return None
+
+
+def square_edges(case, config, used_buckets):
+    radii = pattern_cover(['radius'])
+    reached = collections.defaultdict(set)
+    unplaced = set()
+    for way in range(case.ways):
+        for offset in (0, 1):
+            kinds = ['grid'] if offset == 0 else ['grid', 'odd']
+            queues = [pattern_cover(kinds) for _ in range(3)]
+            for index, radius in enumerate(radii):
+                edge_bucket(case, config, way, radius, offset, index % 3, queues, used_buckets, reached)
+            # Magnitudes that no radius of the list could take go on a radius that suits one of them. A magnitude
+            # that no radius takes is replaced by others that reach its patterns.
+            spare = 0
+            while any(queues) and spare < 40:
+                for odd_axis in (spare % 3, (spare + 1) % 3, (spare + 2) % 3):
+                    axis_kinds = ['odd' if offset and axis == odd_axis else 'grid' for axis in range(3)]
+                    radius = spare_radius(case.rng, queues, axis_kinds, offset)
+                    if radius is not None:
+                        break
+                if radius is None:
+                    unplaced.update(value for queue in queues for value in queue)
+                    queues = [pattern_cover(kinds, reached['square', way, offset, axis], unplaced) for axis in range(3)]
+                    continue
+                edge_bucket(case, config, way, radius, offset, odd_axis, queues, used_buckets, reached)
+                spare += 1
+            assert not any(queues), queues
+
+    # share of the reachable patterns that the points took, lowest over ways and axes
+    def share(values, table):
+        wanted = set().union(*table.values())
+        taken = set().union(*(table[v] for v in values if v in table))
+        return 100.0 * len(taken & wanted) / len(wanted)
+
+    radius_share = min(share(reached['radius', w, o], pattern_table('radius')) for w in range(case.ways)
+                       for o in (0, 1))
+    edge_share = min(share(reached['square', w, 0, a], pattern_table('grid')) for w in range(case.ways)
+                     for a in range(3))
+    beyond = {**pattern_table('grid'), **pattern_table('odd')}
+    beyond_share = min(share(reached['square', w, 1, a], beyond) for w in range(case.ways) for a in range(3))
+    return {'radius_patterns_percent': radius_share, 'edge_patterns_percent': edge_share,
+            'beyond_patterns_percent': beyond_share}
 
 
 RUNS = [workload, rate, hazard, evict, flush, ring, reset_core, reset_ring, reset_edge, reset_sweep, match]

@@ -733,10 +733,11 @@ module falcon_sfe_tb;
     int read_id;
     logic [31:0] value;
 
-    // CTRL.FLUSH reads 1 in the frames right after the write, before the acknowledge can cross back
+    // CTRL.FLUSH reads 1 in the four frames right after the write. The request rises one ring_clk edge after
+    // the write, and its acknowledge needs two more edges through the synchronizer before the sender clears.
     ring_send(1, NODE, REG_CTRL, 32'h1, 0, 0, write_id);
-    ring_send(0, NODE, REG_CTRL, $urandom, 1, 32'h1, read_id);
-    ring_send(0, NODE, REG_CTRL, $urandom, 1, 32'h1, read_id);
+    repeat (4)
+      ring_send(0, NODE, REG_CTRL, $urandom, 1, 32'h1, read_id);
     ring_wait(write_id, value);
     start = cycle;
     while (pt_ready === 1'b1) begin
