@@ -217,10 +217,12 @@ utl::info FLW 951 "$clone_count clock gate clones for [llength $gates] gates of 
 # TRUNK
 # The root stands under the clk pin at the middle of the north edge and feeds a
 # binary tree along the long axis at mid height, SFE_TRUNK_LEVELS deep, whose
-# branches are equal by construction. Each leaf of the trunk drives two taps in
-# every region nearest to it. The gate tap drives the region's clock gates
-# directly, and the register tap roots a tree for the ungated registers, so that
-# the gates' delay can be balanced once the tree is built.
+# branches are equal by construction. Each region takes two taps from the trunk.
+# The gate tap drives the region's clock gates directly, and the register tap
+# roots a tree for the ungated registers. The gate tap hangs from level
+# SFE_GATE_TAP_LEVEL and the register tap from the last level, since below its
+# tap a gated group has the gate and a tree of its own, and would otherwise set
+# the arrival that every other group is padded to.
 set trunk_cell [$db findMaster $::env(SFE_TRUNK_BUFFER)]
 set tap_cell [$db findMaster $::env(SFE_TAP_BUFFER)]
 set clk_pin [$block findBTerm clk]
@@ -230,13 +232,9 @@ set root_net [sfe_clock_net clk_root_net]
 sfe_connect_buffer $root $clock_net $root_net
 sfe_place $root [expr {[$pin_box xMin] / 1000.0}] [expr {$core_top - 1.08}]
 
-set centre [odb::dbInst_create $block $trunk_cell clk_trunk]
-set centre_net [sfe_clock_net clk_trunk_net]
-sfe_connect_buffer $centre $root_net $centre_net
-sfe_place $centre $core_mid_x $core_mid_y
-
 set core_width [expr {[$core dx] / 1000.0}]
-set branches [list [list $core_mid_x $centre_net]]
+set branches [list [list $core_mid_x $root_net]]
+set levels [list $branches]
 for {set level 1} {$level <= $::env(SFE_TRUNK_LEVELS)} {incr level} {
   set offset [expr {$core_width / (2 ** ($level + 1))}]
   set next {}
@@ -253,6 +251,19 @@ for {set level 1} {$level <= $::env(SFE_TRUNK_LEVELS)} {incr level} {
     }
   }
   set branches $next
+  lappend levels $branches
+}
+
+proc sfe_nearest_branch {branches x} {
+  set found ""
+  foreach branch $branches {
+    lassign $branch branch_x branch_net
+    if {$found eq "" || abs($branch_x - $x) < $distance} {
+      set found $branch_net
+      set distance [expr {abs($branch_x - $x)}]
+    }
+  }
+  return $found
 }
 
 set registers_by_region {}
@@ -266,19 +277,13 @@ set ::sfe_register_taps {}
 foreach region_entry $::sfe_tap_regions {
   set region [lindex $region_entry 0]
   set x [sfe_region_centre $region]
-  set leaf_net ""
-  foreach branch $branches {
-    lassign $branch branch_x branch_net
-    if {$leaf_net eq "" || abs($branch_x - $x) < $leaf_distance} {
-      set leaf_net $branch_net
-      set leaf_distance [expr {abs($branch_x - $x)}]
-    }
-  }
+  set leaf_net [sfe_nearest_branch [lindex $levels end] $x]
+  set gate_net [sfe_nearest_branch [lindex $levels $::env(SFE_GATE_TAP_LEVEL)] $x]
 
   if {[dict exists $gates_by_region $region]} {
     set tap [odb::dbInst_create $block $trunk_cell clk_tap_${region}_gates]
     set net [sfe_clock_net clk_tap_${region}_gates_net]
-    sfe_connect_buffer $tap $leaf_net $net
+    sfe_connect_buffer $tap $gate_net $net
     foreach gate [dict get $gates_by_region $region] {
       set pin [$gate findITerm CLK]
       $pin disconnect

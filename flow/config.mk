@@ -47,7 +47,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 
 # CORNERS
 # Repair sees SS for setup and FF for hold. The SRAM has its typical view in both.
-export CORNERS = slow fast
+# FF is read first. The kit's RVT FF file of the SIMPLE group has an extra
+# unconditional arc on XOR2, XNOR2 and HAxp5. A session that reads SS first
+# times FF without it and read hold on r7 up to 6 ps better than sign-off did.
+# In this order both corners time as sign-off's sessions of one corner do.
+export CORNERS = fast slow
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
@@ -60,14 +64,20 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BU
 export SFE_TRUNK_BUFFER = BUFx24_ASAP7_75t_R
 export SFE_TAP_BUFFER = BUFx16f_ASAP7_75t_R
 export SFE_TRUNK_LEVELS = 3
+export SFE_GATE_TAP_LEVEL = 2
 export SFE_GATE_CLONE_MIN = 16
 export SFE_LEAF_SINKS = 16
 export SFE_LEAF_DIAMETER = 20
-export SFE_BALANCE_BUFFER = BUFx4_ASAP7_75t_R
+export SFE_LEAF_REACH = 15
+export SFE_SRAM_CLOCK_LEVELS = 3
+export SFE_BALANCE_BUFFER = BUFx16f_ASAP7_75t_R
 export SFE_BALANCE_STEP = 30
 export SFE_BALANCE_TOLERANCE = 10
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Repair keeps 15 ps of hold and of setup in hand. On r7, hold at sign-off
+# fell short of the clock-tree stage's figure by more than 14 ps at only 0.1%
+# of the endpoints under 40 ps, and setup lost 11 ps in detailed routing.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
 # Repair leaves room for the longer wires of detailed routing, which took a
@@ -85,3 +95,4 @@ export SFE_ECO_SETUP_MARGIN = 3
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
+

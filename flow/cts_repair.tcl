@@ -2,10 +2,14 @@ set block [ord::get_db_block]
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own, of the same cell as the leaf buffer of the
-# nearest register on its own clock's tree and driven from that leaf buffer's
-# input. The SRAM is then clocked with the registers that capture its read data.
-# The buffer stands at the SRAM's clock pin, so that the long wire is on its
-# input. The walk passes buffers only, so that no SRAM lands behind a clock gate.
+# nearest register on its own clock's tree, driven from SFE_SRAM_CLOCK_LEVELS
+# buffers above that register but never from the trunk itself. The SRAM is then
+# clocked well ahead of the registers around it. Its inputs need 50 ps of hold
+# at every corner, which a clock at leaf level pays for with several hold
+# buffers a pin, while its input setup has over 400 ps to spare and its read
+# paths gain the time. The buffer stands at the SRAM's clock pin, so that the
+# long wire is on its input. The walk passes buffers only, so that no SRAM lands
+# behind a clock gate.
 proc sfe_buffered_nets {net} {
   set found [dict create [$net getName] 1]
   set nets [list $net]
@@ -64,6 +68,17 @@ dict for {name clock_net} $::sfe_sram_clocks {
       set feed_net [$iterm getNet]
     }
   }
+  for {set level 1} {$level < $::env(SFE_SRAM_CLOCK_LEVELS)} {incr level} {
+    set driver ""
+    foreach iterm [$feed_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+        [regexp {^clk_(trunk|root)} [$driver getName]]} break
+    set feed_net [[$driver findITerm A] getNet]
+  }
 
   set buffer_name sram_clock_buffer_${way}_[regexp -inline {u_bank[01]} $name]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
@@ -80,9 +95,185 @@ dict for {name clock_net} $::sfe_sram_clocks {
   $clock_pin connect $sram_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 942 "$name clocked beside [$nearest getName] by [[$leaf_buffer getMaster] getName] from [$feed_net getName]"
+  utl::info FLW 942 "$name clocked beside [$nearest getName] by [[$leaf_buffer getMaster] getName] from [$feed_net getName], $level levels above it"
 }
 global_connect
+
+# CLOCK GROUPS
+# A group is the clock gate or register tap that its registers' clock pins
+# lead back to through buffers.
+proc sfe_clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master] || [string match clk_tap_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# LEAF REACH
+# The builder's clusters can stretch a leaf net well past its cluster diameter,
+# and on the low layers such a wire took one clock pin of r7 over the slew
+# limit. A register further than SFE_LEAF_REACH from its leaf buffer moves to
+# the nearest leaf buffer of the same clock group that is within reach and has
+# room for it.
+proc sfe_leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc sfe_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
+}
+
+set reach $::env(SFE_LEAF_REACH)
+set room [expr {$::env(SFE_LEAF_SINKS) + 4}]
+set leaves_by_group {}
+set far {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [sfe_leaf_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set group [sfe_clock_group $inst]
+  dict set leaves_by_group $group [$net getName] $driver
+  if {[sfe_distance $inst $driver] > $reach} {
+    lappend far $inst
+  }
+}
+set moved 0
+set stretched {}
+foreach inst $far {
+  set pin [$inst findITerm CLK]
+  set best ""
+  set best_distance $reach
+  dict for {net_name driver} [dict get $leaves_by_group [sfe_clock_group $inst]] {
+    set distance [sfe_distance $inst $driver]
+    set net [$block findNet $net_name]
+    if {$distance < $best_distance && [llength [$net getITerms]] <= $room} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  } else {
+    dict set stretched [[sfe_leaf_driver [$pin getNet]] getName] 1
+  }
+}
+utl::info FLW 955 "[llength $far] registers beyond [format %.1f $reach] um of their leaf buffer, $moved moved to a nearer leaf of their group"
+
+# Leaf buffers that keep a register out of reach drive it with the strongest
+# leaf cell.
+set strongest [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set upsized 0
+foreach name [dict keys $stretched] {
+  set driver [$block findInst $name]
+  if {[$driver getMaster] ne $strongest} {
+    $driver swapMaster $strongest
+    incr upsized
+  }
+}
+utl::info FLW 956 "[dict size $stretched] leaf buffers still drive a register beyond reach, $upsized of them upsized to [$strongest getName]"
+
+# SCAN ORDER BY CLOCK GROUP
+# Chains stitched by placement hop between clock groups at nearly every flop,
+# and each hop is a hold path across the groups' skew. The chains are
+# restitched so that each runs through one group at a time, leaf net by leaf
+# net, and cuts between groups only where a chain moves on.
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+proc sfe_centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Groups west to east by their centre, leaf nets west to east inside a group,
+# flops along each leaf net in alternating direction.
+proc sfe_group_order {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [sfe_clock_group $inst] $inst
+  }
+  set group_keys {}
+  dict for {group members} $groups {
+    lappend group_keys [list [lindex [sfe_centre $members] 0] $group]
+  }
+  set ordered {}
+  set hops 0
+  foreach entry [lsort -real -index 0 [lsort -index 1 $group_keys]] {
+    set members [dict get $groups [lindex $entry 1]]
+    set leaves {}
+    foreach inst $members {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set leaf_keys {}
+    dict for {leaf leaf_members} $leaves {
+      lappend leaf_keys [list [lindex [sfe_centre $leaf_members] 0] $leaf]
+    }
+    set direction 0
+    foreach leaf_entry [lsort -real -index 0 [lsort -index 1 $leaf_keys]] {
+      set keyed {}
+      foreach inst [dict get $leaves [lindex $leaf_entry 1]] {
+        lassign [$inst getLocation] x y
+        lappend keyed [list [expr {$direction ? -$y : $y}] $x [$inst getName] $inst]
+      }
+      foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+        lappend ordered [lindex $item 3]
+      }
+      set direction [expr {!$direction}]
+    }
+    incr hops
+  }
+  return [list $ordered $hops]
+}
+
+set domain_of [sfe_clock_domains]
+set core_flops {}
+set ring_flops {}
+dict for {name domain} $domain_of {
+  if {$domain eq "clk"} {
+    lappend core_flops [$block findInst $name]
+  } else {
+    lappend ring_flops [$block findInst $name]
+  }
+}
+lassign [sfe_group_order $core_flops] ordered core_groups
+set core_chains [expr {$::env(SFE_SCAN_CHAINS) - 1}]
+set total [llength $ordered]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend chains [lrange $ordered [expr {$chain * $total / $core_chains}] [expr {($chain + 1) * $total / $core_chains - 1}]]
+}
+lassign [sfe_group_order $ring_flops] ordered ring_groups
+lappend chains $ordered
+sfe_stitch $chains $domain_of $::env(REPORTS_DIR)/4_scan_chains.txt
+utl::info FLW 954 "restitched [llength $core_flops] clk flops through $core_groups clock groups and [llength $ring_flops] ring_clk flops through $ring_groups"
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets now count from the registers' mean clock arrival.
@@ -96,7 +287,9 @@ estimate_parasitics -placement
 # whose mean arrival at the slow corner is more than SFE_BALANCE_TOLERANCE ahead
 # of the latest group's gets a chain of buffers in front of its root. Gates and
 # taps of the same region differ by the gate's delay and the depth of the tree
-# below it, which the builder does not balance across the listed nets.
+# below it, which the builder does not balance across the listed nets. The chain
+# is built of the trunk's kind of buffer, whose delay scales from SS to FF as
+# the tree's does, so that groups balanced at SS stay close at FF.
 proc sfe_group_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -167,6 +360,7 @@ set tolerance $::env(SFE_BALANCE_TOLERANCE)
 set step $::env(SFE_BALANCE_STEP)
 set roots [sfe_group_roots]
 set first [sfe_group_means $roots slow]
+set first_fast [sfe_group_means $roots fast]
 set target [tcl::mathfunc::max {*}[dict values $first]]
 set chain_count 0
 foreach pass {1 2 3} {
@@ -174,7 +368,7 @@ foreach pass {1 2 3} {
   set inserted 0
   set padded {}
   dict for {name mean} $means {
-    set count [expr {int(($target - $mean) / $step)}]
+    set count [expr {int(round(($target - $mean) / $step))}]
     if {$target - $mean <= $tolerance || $count < 1} continue
     lassign [dict get $roots $name] pin
     lassign [$pin getAvgXY] found x y
@@ -202,10 +396,12 @@ foreach pass {1 2 3} {
   set step [expr {max(5.0, $gained / $inserted)}]
 }
 set means [sfe_group_means $roots slow]
+set fast_means [sfe_group_means $roots fast]
 set report [open $::env(REPORTS_DIR)/4_clock_groups.txt w]
-puts $report [format "%-50s %10s %10s" group "built (ps)" "balanced (ps)"]
+puts $report [format "%-50s %12s %12s %12s %12s" group "built SS" "balanced SS" "built FF" "balanced FF"]
 foreach name [lsort [dict keys $means]] {
-  puts $report [format "%-50s %10.1f %10.1f" $name [dict get $first $name] [dict get $means $name]]
+  puts $report [format "%-50s %12.1f %12.1f %12.1f %12.1f" $name [dict get $first $name] [dict get $means $name] \
+    [dict get $first_fast $name] [dict get $fast_means $name]]
 }
 close $report
 

@@ -20,20 +20,21 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # STAGE INPUTS
 # Each stage restarts when the content of its files or of its sections of
-# config.mk changes. A stamp holds their digests and is rewritten only when they
-# differ, so its date moves only with its content.
+# config.mk changes. A stamp holds their digests under the files' base names and
+# is rewritten only when they differ, so its date moves only with its content and
+# a checkout at another path rebuilds nothing.
 FLOW_SDC = constraints/flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(shell sed -n 's/^source \(constraints\/[a-z_]*\.sdc\)$$/\1/p' $(FLOW_SDC))
 SYNTH_FILES = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
 FLOORPLAN_FILES = flow/columns.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_FILES = flow/columns.tcl flow/pins.tcl flow/scan_stitch.tcl flow/detail_place.tcl
-CTS_FILES = flow/clock_tree.tcl flow/cts_repair.tcl
+PLACE_FILES = flow/columns.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/detail_place.tcl
+CTS_FILES = flow/clock_tree.tcl flow/cts_repair.tcl flow/scan_chains.tcl
 FINAL_FILES = flow/final_layers.tcl flow/final_timing.tcl
 CHECK_FILES = flow/place_checks.tcl scripts/check_floorplan.py signoff/falcon_sfe.limits.toml
 
 define content_stamp
 @mkdir -p $(FLOW_STAMPS)
-@{ sha1sum $(1) /dev/null; \
+@{ sha1sum $(1) /dev/null | sed 's|  .*/|  |'; \
 	for section in $(2); do sed -n "/^# $$section\$$/,/^\$$/p" flow/config.mk; done | sha1sum; \
 	echo '$(3)' | sha1sum; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
