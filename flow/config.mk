@@ -70,7 +70,7 @@ export SFE_LEAF_SINKS = 16
 export SFE_LEAF_DIAMETER = 20
 export SFE_LEAF_REACH = 15
 export SFE_SRAM_CLOCK_LEVELS = 3
-export SFE_BALANCE_BUFFER = BUFx16f_ASAP7_75t_R
+export SFE_BALANCE_BUFFER = BUFx4_ASAP7_75t_R
 export SFE_BALANCE_STEP = 30
 export SFE_BALANCE_TOLERANCE = 10
 # Repair keeps 15 ps of hold and of setup in hand. On r7, hold at sign-off

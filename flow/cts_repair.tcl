@@ -287,9 +287,10 @@ estimate_parasitics -placement
 # whose mean arrival at the slow corner is more than SFE_BALANCE_TOLERANCE ahead
 # of the latest group's gets a chain of buffers in front of its root. Gates and
 # taps of the same region differ by the gate's delay and the depth of the tree
-# below it, which the builder does not balance across the listed nets. The chain
-# is built of the trunk's kind of buffer, whose delay scales from SS to FF as
-# the tree's does, so that groups balanced at SS stay close at FF.
+# below it, which the builder does not balance across the listed nets. A chain of
+# BUFx4 gives 30 ps a buffer at SS and about half that at FF, against 0.6 of it
+# for the tree. Chains of the trunk's BUFx16f track the tree better (0.58) but
+# left 65% more hold buffers on the r7 placement, so the smaller cell stays.
 proc sfe_group_sinks {net} {
   set sinks {}
   set nets [list $net]
