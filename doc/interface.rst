@@ -230,6 +230,8 @@ Writing 1 to ``CTRL.FLUSH`` sends a flush request to the core with the configura
 
 So every point accepted before ``pt_ready`` falls is applied before the walk and its surfels leave in the flush, and every point accepted after ``pt_ready`` rises lands in the emptied map. The walk takes at least ``512 x WAYS`` cycles and longer while ``ev_ready`` is low.
 
+``CTRL.FLUSH`` reads 1 from the ``ring_clk`` edge that takes the write until the acknowledge of its transfer is back. The shortest case takes one ``ring_clk`` edge to start the transfer, two ``clk`` edges to synchronize the request and one to raise the acknowledge, two ``ring_clk`` edges to synchronize the acknowledge and one to clear the bit. A read of ``CTRL`` within four ``ring_clk`` cycles of the write therefore always returns 1, and a busy crossing only lengthens the time. The bit says that the request is on its way, not that the walk has run; ``STATUS.FLUSHES`` tells that.
+
 Registers
 ---------
 
@@ -252,7 +254,7 @@ The node executes a ring frame whose ``addr[15:8]`` equals ``RING_NODE_ID`` (def
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``FLUSH``: write 1 to request a flush. Reads 1 from the write until the core's acknowledge of the transfer that carries the request has reached the ring side
+     - bit 0 ``FLUSH``: write 1 to request a flush. Reads 1 from the write until the core's acknowledge of the transfer that carries the request has reached the ring side, at least four ``ring_clk`` cycles after the write
    * - 0x02
      - ``VOXEL_SHIFT``
      - RW
@@ -338,3 +340,5 @@ Modes
 -----
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. In scan shift both are 1 and both clocks run at 10 ns. With ``scan_mode`` at 1 the reset synchronizers are bypassed, so that the resets are controlled from their ports during test. ``scan_en`` opens every clock gate. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops.
+
+With ``scan_mode`` at 1, in shift and in capture alike, each port enable is its reset pin itself: the point and eviction ports are closed exactly while ``rst_n`` is low and the ring ports exactly while ``ring_rst_n`` is low, with no cycle of lead or lag. During capture the ports therefore open as soon as the tester raises the reset pins, and ``pt_ready``, ``ev_valid`` and ``ring_out_valid`` then show the captured state. A tester that holds both reset pins low through shift and capture keeps every port closed, and the chains shift as usual, since no scan flop has an asynchronous reset.
