@@ -30,12 +30,18 @@ ci-early: place
 
 ci: check-constants ci-function ci-flow ci-early
 
-# The command's verdict and the project's own checks both decide, so each runs
-# even when the other fails.
-signoff: final
+# Both levels are judged: the closed database and its Vt recovery, which is
+# the one handed off. The command's verdicts and the project's own checks all
+# decide, so each runs even when another fails. The Vt mix is reported on the
+# closed database and judged on the recovered one.
+RECOVERY_CONFIG := signoff/falcon_sfe_recovery.toml
+
+signoff: final recovery
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/falcon_sfe || status=1; \
+	signoff run $(RECOVERY_CONFIG) -j $(NUM_CORES) --out build/signoff/falcon_sfe_recovery || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-scan check-vt CHECK_ODB=$(RECOVERY_ODB) || status=1; \
 	exit $$status
 
 clean:

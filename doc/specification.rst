@@ -190,7 +190,7 @@ Budgets
      - synthesized cells, plus about five hold buffers for each SRAM input and 0.28 for each flop
    * - Vt
      - SLVT at most 35%, RVT at least 30% of cells by count
-     - RVT first, recovery to RVT after routing with no loss of slack
+     - RVT first, then a recovery after routing that swaps LVT and SLVT cells to a slower flavor in place wherever every path through them keeps 20 ps of setup at SS and 10 ps of hold at FF, or what the closed database had where that was less (``make recovery``). The 20 ps is 2% of the period, the tolerance of the sign-off record, and hold can fall only through the swapped cells' pin capacitance
    * - Static IR drop
      - 2% of the supply on each rail
      - 4 mW for each SRAM while accessed, the workload's activity at the typical corner

@@ -8,6 +8,10 @@ FLOW_RTL_DIR ?= $(CURDIR)/rtl
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+RECOVERY_RESULTS = $(FLOW_WORK)/results/asap7/falcon_sfe/recovery
+RECOVERY_LOGS = $(FLOW_WORK)/logs/asap7/falcon_sfe/recovery
+RECOVERY_ODB = $(RECOVERY_RESULTS)/6_final.odb
+RECOVERY_GDS = $(RECOVERY_RESULTS)/6_final.gds
 OPENROAD_PYTHON = openroad -no_init -no_splash -threads 1 -exit -python
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
@@ -60,10 +64,12 @@ $(FLOW_STAMPS)/eco.sha1: FORCE
 	$(call content_stamp,flow/eco.tcl $(FLOW_SDC_FILES),ECO,)
 $(FLOW_STAMPS)/final.sha1: FORCE
 	$(call content_stamp,$(FINAL_FILES),FINISH,)
+$(FLOW_STAMPS)/recovery.sha1: FORCE
+	$(call content_stamp,flow/recovery.tcl $(FINAL_FILES),RECOVERY FINISH,)
 $(FLOW_STAMPS)/image.sha1: FORCE
 	$(call content_stamp,flow/layout_image.py,,)
 
-.PHONY: FORCE synth floorplan place cts grt route eco final power-sources flow-clean
+.PHONY: FORCE synth floorplan place cts grt route eco final recovery power-sources flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -73,6 +79,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_REPORTS)/5_1_grt.png $(FLOW_REPORTS)/5_1
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FINAL_ODB) $(FINAL_GDS) $(FLOW_REPORTS)/6_final.png
+recovery: $(RECOVERY_ODB) $(RECOVERY_GDS)
 
 # SYNTHESIS
 # The netlist depends on the RTL and the synthesis settings only, since the
@@ -141,6 +148,24 @@ $(FINAL_ODB): $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha1
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(ORFS) do-gds
+
+# VT RECOVERY ON THE CLOSED DATABASE
+# A flavor of its own, so that the closed database and GDS stay as signed
+# off. The swapped database goes through the final report and the GDS writer
+# again as the flavor's filled database.
+RECOVERY = $(ORFS) FLOW_VARIANT=recovery
+
+$(RECOVERY_RESULTS)/6_1_fill.odb: $(FINAL_ODB) $(FLOW_STAMPS)/recovery.sha1
+	rm -rf $(RECOVERY_RESULTS)
+	mkdir -p $(RECOVERY_RESULTS)
+	$(RECOVERY) run RUN_SCRIPT=$(CURDIR)/flow/recovery.tcl RUN_LOG_NAME_STEM=6_0_recovery > /dev/null
+	test -f $@ || { tail -30 $(RECOVERY_LOGS)/6_0_recovery.log; exit 1; }
+
+$(RECOVERY_ODB): $(RECOVERY_RESULTS)/6_1_fill.odb
+	$(RECOVERY) do-6_report
+
+$(RECOVERY_GDS): $(RECOVERY_ODB)
+	$(RECOVERY) do-gds
 
 # BUMP FEED POINTS
 power-sources: signoff/falcon_sfe.power.toml

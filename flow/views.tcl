@@ -10,7 +10,8 @@ proc read_corner_libraries {corner} {
   set process [dict get {slow SS fast FF typical TT} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] 0]
+      # FF SIMPLE has two dates. The older one is the platform's.
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
     }
   }
   # The SRAM has a typical view only, which every corner reads.
@@ -20,7 +21,15 @@ proc read_corner_libraries {corner} {
 # LAYOUT VIEWS
 if {$step eq "layout"} {
   read_db $::env(SFE_ODB)
-  write_verilog $views/falcon_sfe.v
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views/falcon_sfe.v
   write_abstract_lef $views/falcon_sfe.lef
 }
 
@@ -42,6 +51,10 @@ if {$step eq "corner"} {
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
   source constraints/func.sdc
+
+  # The SDC picks its reference pins on these parasitics and then sets the
+  # port loads, which are timed wrongly until the parasitics are read again.
+  read_spef $views/falcon_sfe_$corner.spef
   write_timing_model -library_name falcon_sfe_$corner -cell_name falcon_sfe $views/falcon_sfe_$corner.lib
 }
 

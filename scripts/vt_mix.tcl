@@ -3,11 +3,17 @@ set report_file $::env(SFE_REPORT)
 set slvt_max 35.0
 set rvt_min 30.0
 
-# TT LIBRARIES
+# LIBRARIES
+# TT unless SFE_VT_PROCESS names SS or FF for a leakage figure at that corner.
+# The SRAM has its typical view at every corner.
+set process TT
+if {[info exists ::env(SFE_VT_PROCESS)]} {
+  set process $::env(SFE_VT_PROCESS)
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*] 0]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
@@ -38,7 +44,7 @@ foreach vt {R L SL} {
   dict set share $vt [expr {100.0 * [dict get $counts $vt] / $total}]
 }
 
-# TT LEAKAGE
+# LEAKAGE
 # Leakage does not depend on activity, so no constraints are read. The dynamic
 # columns of the same report are not used.
 set power_file [file rootname $report_file]_power.json
@@ -76,7 +82,7 @@ foreach channel [list stdout $report] {
   foreach {vt label} {R RVT L LVT SL SLVT} {
     puts $channel [format "%-5s %6d  %5.1f%%" $label [dict get $counts $vt] [dict get $share $vt]]
   }
-  puts $channel [format "TT leakage %.4f mW, of which cells %.4f mW and SRAMs %.4f mW" \
+  puts $channel [format "%s leakage %.4f mW, of which cells %.4f mW and SRAMs %.4f mW" $process \
     [expr {$cell_leakage_mw + $macro_leakage_mw}] $cell_leakage_mw $macro_leakage_mw]
   foreach failure $failures {
     puts $channel "FAIL $failure"

@@ -1,0 +1,84 @@
+include = ["signoff/falcon_sfe.limits.toml", "signoff/falcon_sfe.power.toml"]
+design = "design.json"
+patience = 4
+
+[vars]
+flow = "build/flow"
+closed = "$flow/results/asap7/falcon_sfe/base"
+recovered = "$flow/results/asap7/falcon_sfe/recovery"
+
+# The recovery changes no logic, so equivalence is still proved against the
+# synthesized netlist of the closed run.
+[files]
+synth = "$closed/1_2_yosys.v"
+odb = "$recovered/6_final.odb"
+gds = "$recovered/6_final.gds"
+
+# Vt swaps keep every cell's outline, pins and place, and no wire is touched.
+[frozen]
+start = "$closed/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the recovery only swaps LVT and SLVT cells for a slower flavor of the same footprint"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN PORTS
+# The project's own budget: 40% of the period of the chain's clock, as on the point port.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[power]
+workload = "test=workload"
+
+# LEAKAGE
+# The closed database of r7 leaks 1.090 mW at TT on the workload run, 95% of
+# it in the SRAMs' typical view. The recovery must take at least 15 uW off the
+# logic's share. The Vt mix by count (SLVT at most 35%, RVT at least 30%) has
+# no sign-off figure and is checked by make check-vt.
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.075
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset passes a two-flop synchronizer of its own domain on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.req", "u_config_cdc.ack", "u_snapshot_cdc.req", "u_snapshot_cdc.ack"]
+reason = "four-phase request and acknowledge of the configuration and snapshot crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.dst_data", "u_snapshot_cdc.dst_data"]
+reason = "held words, loaded only while their crossing is idle and taken on its synchronized request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin before placement and stitched into eight chains after it"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "sfe_fusion"
+text = ["end else if (coord_shifted[23]) begin", "end else if (normal_shifted[13]) begin"]
+reason = "the fused value lies between the old value and the point's, both inside the field, so the saturation guards never act"
