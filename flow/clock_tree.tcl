@@ -232,8 +232,16 @@ set root_net [sfe_clock_net clk_root_net]
 sfe_connect_buffer $root $clock_net $root_net
 sfe_place $root [expr {[$pin_box xMin] / 1000.0}] [expr {$core_top - 1.08}]
 
+# The root's net runs down to a centre buffer only, so that both halves of the
+# trunk see the same wire. Driving the first level from the root left a long
+# net that repair later split on one side, 30 ps later than the other (r8).
+set centre [odb::dbInst_create $block $trunk_cell clk_trunk]
+set centre_net [sfe_clock_net clk_trunk_net]
+sfe_connect_buffer $centre $root_net $centre_net
+sfe_place $centre $core_mid_x $core_mid_y
+
 set core_width [expr {[$core dx] / 1000.0}]
-set branches [list [list $core_mid_x $root_net]]
+set branches [list [list $core_mid_x $centre_net]]
 set levels [list $branches]
 for {set level 1} {$level <= $::env(SFE_TRUNK_LEVELS)} {incr level} {
   set offset [expr {$core_width / (2 ** ($level + 1))}]
