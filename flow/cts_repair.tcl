@@ -128,6 +128,17 @@ proc sfe_clock_group {inst} {
 # limit. A register further than SFE_LEAF_REACH from its leaf buffer moves to
 # the nearest leaf buffer of the same clock group that is within reach and has
 # room for it.
+proc sfe_centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
 proc sfe_leaf_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -182,18 +193,48 @@ foreach inst $far {
 }
 utl::info FLW 955 "[llength $far] registers beyond [format %.1f $reach] um of their leaf buffer, $moved moved to a nearer leaf of their group"
 
-# Leaf buffers that keep a register out of reach drive it with the strongest
-# leaf cell.
-set strongest [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set upsized 0
-foreach name [dict keys $stretched] {
+# Registers still out of reach get leaf buffers of their own, of the same cell
+# as their old leaf and fed from its input, one for each run of such registers
+# along the strip that fits within the reach.
+set split 0
+dict for {name flag} $stretched {
   set driver [$block findInst $name]
-  if {[$driver getMaster] ne $strongest} {
-    $driver swapMaster $strongest
-    incr upsized
+  set feed [[$driver findITerm A] getNet]
+  set keyed {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [sfe_distance $inst $driver] <= $reach} continue
+    lappend keyed [list [lindex [$inst getLocation] 0] [$inst getName] $inst]
+  }
+  set runs {}
+  set run {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    if {[llength $run] && ([lindex $entry 0] - [lindex $run 0 0] > $reach * 1000 || [llength $run] >= $::env(SFE_LEAF_SINKS))} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $entry
+  }
+  if {[llength $run]} {
+    lappend runs $run
+  }
+  foreach run $runs {
+    incr split
+    set buffer [odb::dbInst_create $block [$driver getMaster] clk_leaf_split_$split]
+    set net [sfe_clock_net clk_leaf_split_${split}_net]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set members [lmap entry $run {lindex $entry 2}]
+    foreach inst $members {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+    }
+    sfe_place $buffer {*}[lmap value [sfe_centre $members] {expr {$value / 1000.0}}]
   }
 }
-utl::info FLW 956 "[dict size $stretched] leaf buffers still drive a register beyond reach, $upsized of them upsized to [$strongest getName]"
+utl::info FLW 956 "[dict size $stretched] leaf buffers still drove a register beyond reach, $split leaf buffers added beside such registers"
 
 # SCAN ORDER BY CLOCK GROUP
 # Chains stitched by placement hop between clock groups at nearly every flop,
@@ -201,17 +242,6 @@ utl::info FLW 956 "[dict size $stretched] leaf buffers still drive a register be
 # restitched so that each runs through one group at a time, leaf net by leaf
 # net, and cuts between groups only where a chain moves on.
 source [file join [file dirname [info script]] scan_chains.tcl]
-
-proc sfe_centre {insts} {
-  set x 0.0
-  set y 0.0
-  foreach inst $insts {
-    lassign [$inst getLocation] inst_x inst_y
-    set x [expr {$x + $inst_x}]
-    set y [expr {$y + $inst_y}]
-  }
-  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
-}
 
 # Groups west to east by their centre, leaf nets west to east inside a group,
 # flops along each leaf net in alternating direction.
@@ -272,13 +302,28 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lassign [sfe_group_order $ring_flops] ordered ring_groups
 lappend chains $ordered
-sfe_stitch $chains $domain_of $::env(REPORTS_DIR)/4_scan_chains.txt
+sfe_stitch $chains $domain_of $::env(REPORTS_DIR)/4_scan_chains.txt 0
 utl::info FLW 954 "restitched [llength $core_flops] clk flops through $core_groups clock groups and [llength $ring_flops] ring_clk flops through $ring_groups"
 
 # CONSTRAINTS ON THE BUILT TREE
-# Port budgets now count from the registers' mean clock arrival.
+# Port budgets now count from the registers' mean clock arrival. A fanout
+# limit holds for repair from here on: a select net of 125 loads on M2 and M3
+# reached 375 ps of slew after routing in r8, which the estimates before
+# routing did not show. It lies above every clock net's fanout.
 set ::clock_tree_built 1
 source $::env(SFE_FLOW_SDC)
+set_max_fanout $::env(SFE_MAX_FANOUT) [current_design]
+detailed_placement
+estimate_parasitics -placement
+
+# RESET BYPASS
+# With scan_mode held at 0 the bypass gate's output is a constant, so repair
+# never sees its net, whose slew and load count in both modes at sign-off. It is
+# repaired once with scan_mode free, ahead of the group balance, since repair
+# may buffer long clock nets as well.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement
 
@@ -429,16 +474,6 @@ proc sfe_tree_report {path} {
 sfe_tree_report $::env(REPORTS_DIR)/4_clock_tree.txt
 report_clock_skew -setup -digits 1 > $::env(REPORTS_DIR)/4_clock_skew.rpt
 report_clock_skew -hold -digits 1 >> $::env(REPORTS_DIR)/4_clock_skew.rpt
-
-# RESET BYPASS
-# With scan_mode held at 0 the bypass gate's output is a constant, so repair
-# never sees its net, whose slew and load count in both modes at sign-off. It is
-# repaired once with scan_mode free.
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports scan_mode]
-detailed_placement
-estimate_parasitics -placement
 
 # REPAIR AT BOTH CORNERS
 repair_timing_helper

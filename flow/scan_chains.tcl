@@ -72,10 +72,55 @@ proc sfe_first_stage {inst domain_of} {
   return 0
 }
 
+# PORT BUFFERS
+# Once placement has buffered the ports, a chain enters behind the buffers of
+# scan_in and leaves through the buffers in front of scan_out, so that both
+# ports keep the one buffer that each of them must have.
+proc sfe_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc sfe_scan_entry_net {bterm} {
+  set net [$bterm getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![sfe_is_buffer [lindex $loads 0]]} {
+      return $net
+    }
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+  }
+}
+
+proc sfe_scan_exit_buffer {bterm} {
+  set net [$bterm getNet]
+  set found ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![sfe_is_buffer $driver]} {
+      return $found
+    }
+    set found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
+}
+
 # STITCH
 # Chain k runs from scan_in[k] through its flops, SI to QN, to scan_out[k]. The
-# RTL ties scan_out low, and the tie cell goes once nothing else uses it.
-proc sfe_stitch {chains domain_of report_path} {
+# RTL ties scan_out low, and the tie cell goes once nothing else uses it. The
+# scan enable pins are tied to scan_en only when the chains are first stitched,
+# since placement buffers that net afterwards.
+proc sfe_stitch {chains domain_of report_path connect_enable} {
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm scan_en] getNet]
   set report [open $report_path w]
@@ -93,17 +138,16 @@ proc sfe_stitch {chains domain_of report_path} {
     lappend members $tail
 
     set input [$block findBTerm scan_in\[$chain\]]
-    set previous [$input getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block scan_in\[$chain\]]
-      $input connect $previous
+    if {[$input getNet] eq "NULL"} {
+      $input connect [odb::dbNet_create $block scan_in\[$chain\]]
     }
+    set previous [sfe_scan_entry_net $input]
     foreach inst $members {
       set scan_in [$inst findITerm SI]
       $scan_in disconnect
       $scan_in connect $previous
       set enable [$inst findITerm SE]
-      if {[$enable getNet] ne $scan_enable} {
+      if {$connect_enable && [$enable getNet] ne $scan_enable} {
         $enable disconnect
         $enable connect $scan_enable
       }
@@ -116,10 +160,18 @@ proc sfe_stitch {chains domain_of report_path} {
     }
 
     set output [$block findBTerm scan_out\[$chain\]]
-    set tied [$output getNet]
-    $output disconnect
-    $output connect $previous
-    if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+    set exit [sfe_scan_exit_buffer $output]
+    set tied ""
+    if {$exit ne ""} {
+      set pin [$exit findITerm A]
+      $pin disconnect
+      $pin connect $previous
+    } else {
+      set tied [$output getNet]
+      $output disconnect
+      $output connect $previous
+    }
+    if {$tied ne "" && $tied ne "NULL" && ![llength [$tied getBTerms]]} {
       set loads 0
       set ties {}
       foreach iterm [$tied getITerms] {

@@ -71,5 +71,5 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [sfe_order $ring_flops $column_width]
 
 # STITCH
-sfe_stitch $chains $domain_of $::env(REPORTS_DIR)/3_scan_chains.txt
+sfe_stitch $chains $domain_of $::env(REPORTS_DIR)/3_scan_chains.txt 1
 utl::info FLW 923 "stitched [llength $core_flops] clk and [llength $ring_flops] ring_clk flops into [llength $chains] chains"
