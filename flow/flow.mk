@@ -32,7 +32,7 @@ FLOW_SDC_FILES = $(FLOW_SDC) $(shell sed -n 's/^source \(constraints\/[a-z_]*\.s
 SYNTH_FILES = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
 FLOORPLAN_FILES = flow/columns.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_FILES = flow/columns.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/detail_place.tcl
-CTS_FILES = flow/clock_tree.tcl flow/cts_repair.tcl flow/scan_chains.tcl
+CTS_FILES = flow/clock_tree.tcl flow/cts_repair.tcl flow/scan_chains.tcl scripts/check_connectivity.py
 FINAL_FILES = flow/final_layers.tcl flow/final_timing.tcl
 CHECK_FILES = flow/place_checks.tcl scripts/check_floorplan.py signoff/falcon_sfe.limits.toml
 
@@ -119,9 +119,13 @@ $(FLOW_REPORTS)/place_checks.ok: $(PLACED_ODB) $(FLOW_STAMPS)/checks.sha1
 	touch $@
 
 # CLOCK TREE AND REPAIR
+# The stage restitches the scan chains, so it must leave every logic pin on the
+# driver it had after placement. A database that fails is removed.
 $(FLOW_RESULTS)/4_cts.odb: $(PLACED_ODB) $(FLOW_STAMPS)/cts.sha1
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	$(OPENROAD_PYTHON) scripts/check_connectivity.py $(PLACED_ODB) $@ > $(FLOW_LOGS)/4_2_check_connectivity.log 2>&1 \
+		|| { tail -25 $(FLOW_LOGS)/4_2_check_connectivity.log; rm -f $@; exit 1; }
 
 # GLOBAL ROUTE
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha1

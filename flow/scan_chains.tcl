@@ -96,15 +96,23 @@ proc sfe_scan_entry_net {bterm} {
   }
 }
 
+# The walk back from scan_out stops at the first net that has other loads, so
+# that a buffer shared with the last flop's own logic is never moved.
 proc sfe_scan_exit_buffer {bterm} {
   set net [$bterm getNet]
   set found ""
   while {$net ne "NULL"} {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
       }
+    }
+    if {$found ne "" && $loads + [llength [$net getBTerms]] != 1} {
+      return $found
     }
     if {$driver eq "" || ![sfe_is_buffer $driver]} {
       return $found
