@@ -113,6 +113,8 @@ Clocks
 
 The mean arrivals come from the r7 sign-off run and include the BUFx2 driver that the SDC puts on the clock ports. The Liberty spans come from the views of the r7 recovered database, written without a driver; there the flat mean at ``clk`` is 550 ps at SS and 335 ps at FF, within 5 ps of the span's midpoint. The top reads the insertion from the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which count only on a propagated clock.
 
+The tree of r8 and later is shallower in its gated branches, and its SRAMs are clocked from the trunk. On the closed database of r10 the mean ``clk`` arrival at sign-off was 522 ps at SS, against 566 ps in r7, and 281 ps at FF at the tree stage. The views of r10 were not written, because its recovery did not finish, so the table above still holds the r7 figures that a top must replace with those of the delivered views.
+
 Resets
 ------
 
@@ -185,7 +187,7 @@ Eight chains are stitched after placement. Chains 0 to 6 hold ``clk`` flops and 
      - 287
      - inverted
 
-The chains are stitched by clock group since r7, and each ``make views`` writes the table afresh.
+The chains have been restitched by clock group after the tree since r8, so their order differs from the r7 table above, and each ``make views`` writes the table afresh.
 
 Typical-only SRAM view
 ----------------------

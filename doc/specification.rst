@@ -1,7 +1,7 @@
 Falcon-SFE specification
 ========================
 
-Falcon-SFE is the surfel map fusion engine of the lidar SLAM SoC. It fuses map-frame lidar and stereo-depth points into a hashed surfel map held in ``2 x WAYS`` single-port SRAMs of 256 words by 128 bits, and sends every displaced surfel to the spill path. It is one flat ASAP7 block, ``falcon_sfe``, closed at 938 ps (1.066 GHz, the LPDDR5X-8533 command clock) at SS, 0.63 V, 100 C with 5% OCV, and held for hold at FF. ``WAYS`` is 4, which gives eight SRAMs and about 52,000 placed cells.
+Falcon-SFE is the surfel map fusion engine of the lidar SLAM SoC. It fuses map-frame lidar and stereo-depth points into a hashed surfel map held in ``2 x WAYS`` single-port SRAMs of 256 words by 128 bits, and sends every displaced surfel to the spill path. It is one flat ASAP7 block, ``falcon_sfe``, closed at 938 ps (1.066 GHz, the LPDDR5X-8533 command clock) at SS, 0.63 V, 100 C with 5% OCV, and held for hold at FF. ``WAYS`` is 4, which gives eight SRAMs and, in run r10, 57,406 synthesized and 62,839 placed cells.
 
 The ports, registers, formats, arithmetic rules, ordering and resets are given in the interface specification. This page gives the structure behind them, the pipeline, the floorplan, the clocks and the budgets.
 
@@ -136,9 +136,13 @@ The two clocks are asynchronous. Only the configuration (ring to core) and the c
 
 Both resets are synchronized on both edges. Every flop behind the synchronizers has a synchronous reset or none, because ASAP7 scan flops have no asynchronous reset. The ports close one cycle before the logic is reset, so a transfer either completes into running logic or not at all.
 
-``clk`` enters at the north centre and runs as a trunk along the long axis to the channels. The SRAM clock pins hang on the register tree, so that the read data arrive with the clocks of the way registers beside them.
+``clk`` enters at the north centre and runs down to a centre buffer and then as a three-level binary trunk along the long axis. Each of the eight regions (the ring column, the four way channels and three thirds of the centre column) takes a register tap from the last trunk level and a gate tap from the level above it, since below its tap a gated group has the gate and a tree of its own. Every clock gate is cloned into each region that holds at least 16 of its registers. The tree builder works only below the taps, with leaf clusters of 16 within 20 um, and a register left more than 15 um from its leaf buffer is moved to a nearer leaf of its group or given a leaf buffer of its own. The groups are then padded with ``BUFx4`` chains to the latest group's mean arrival at SS.
 
-Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1. Eight chains are stitched after placement: chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes clocks.
+Each SRAM is clocked by a buffer of its own at its clock pin, fed from the trunk leaf that feeds its register tap. The SRAM therefore sees the clock well ahead of the registers around it. Its inputs need 50 ps of hold at every corner and have over 400 ps of setup to spare, and its read paths gain the same time.
+
+The scan chains are stitched by location after placement and stitched again by clock group once the tree is built, so that a shift path crosses between groups only where a chain moves on to the next group.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes clocks.
 
 Floorplan
 ---------
@@ -157,7 +161,8 @@ Floorplan
                   south edge: ev_* at the centre
      west edge: ring_*, ring_clk, ring_rst_n, scan_*
 
-- Each way's two SRAMs stand upright and face each other across a channel that holds that way's candidate unit. Bank 0 is mirrored (pins east), bank 1 is not (pins west). Read pins lie on the lower half of the macro edge and write pins on the upper half, so candidate logic sits low in the channel and the write registers high. No SRAM is turned by 90 degrees, because the macro's pins and the cell rows are drawn for one direction.
+- Each way's two SRAMs stand upright and face each other across a channel. Bank 0 is mirrored (pins east), bank 1 is not (pins west). Read pins lie on the lower half of the macro edge and write pins on the upper half. No SRAM is turned by 90 degrees, because the macro's pins and the cell rows are drawn for one direction.
+- The channels of ways 1 and 2 hold much of their candidate units, but the placer puts the candidates of ways 0 and 3 in the centre column. Each candidate takes 256 read bits from its SRAMs but about 700 inputs from the centre (the point, the forwarded records, ``DOT_MIN``) and sends about 340 outputs to the select stage, so beside its SRAMs it would need 55 mm (way 0) and 69 mm (way 3) more wire, estimated from the routed database of r7. The centre therefore stays. Measured on r7, the cell density is 0.20 in the ring column, 0.09, 0.41, 0.29 and 0.02 in the channels of ways 0 to 3, and 0.62 in the centre column. Narrowing the outer channels to what they hold would widen the centre column by the same amount within the fixed outline. That has not been tried, so the channels keep the width of the channel share.
 - The core is one SRAM high, rounded up to whole rows: 312 rows of 0.27 um, 84.24 um. The SRAMs are flush with both long core edges, because a 5:1 core at 54% is lower than an upright SRAM.
 - The core width follows from 54% starting utilization of cells and macros over the core. The figures from the first synthesis are in the run records.
 - Every channel is at least 14 um wide so that its rows get taps, and the channel mouths carry soft placement blockages.
@@ -186,8 +191,8 @@ Budgets
      - 440 ps
      - 938 ps less 470 ps output delay and 28 ps uncertainty, from a register beside the pin
    * - Cells
-     - 52,000 placed at ``WAYS`` = 4
-     - synthesized cells, plus about five hold buffers for each SRAM input and 0.28 for each flop
+     - 52,000 placed at ``WAYS`` = 4, the planning estimate
+     - run r10 measured 57,406 synthesized cells and 62,839 placed: 56,195 logic cells (clock gate clones included), 2,855 repair buffers, 1,797 clock buffers and 1,992 hold buffers (3.2%), besides 5,157 taps
    * - Vt
      - SLVT at most 35%, RVT at least 30% of cells by count
      - RVT first, then a recovery after routing that swaps LVT and SLVT cells to a slower flavor in place wherever every path through them keeps 20 ps of setup at SS and 10 ps of hold at FF, or what the closed database had where that was less (``make recovery``). The 20 ps is 2% of the period, the tolerance of the sign-off record, and hold can fall only through the swapped cells' pin capacitance

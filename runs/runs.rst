@@ -96,3 +96,43 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - 0; sign-off DRC and LVS pass
      - 10,339 placed
      - r7_final.rst
+   * - r8 trials
+     - 9f3f5cd
+     - clock tree, on the r7 placement
+     - +13.7 (t10)
+     - 0
+     - +14.9 FF (t10)
+     - not run
+     - not run
+     - 
+     - r8_tree.rst
+   * - r8
+     - 9f3f5cd (flow 5f95d72, clean checkout)
+     - GDS, sign-off
+     - +7.2
+     - 0
+     - +2.1 FF
+     - 0
+     - 0; sign-off failed on scan port drivers, slew and 12 clock pins
+     - 9,772 placed
+     - r8_final.rst
+   * - r9
+     - 9f3f5cd (flow bb5809b, r8 placement)
+     - global route, stopped during hold repair
+     - +15.1
+     - 0
+     - not finished
+     - 0
+     - not run
+     - 
+     - r8_final.rst
+   * - r10
+     - 9f3f5cd (flow 38c082c, clean checkout)
+     - GDS, ECO, sign-off of the closed database
+     - +4.5 (+1.5 before the ECO)
+     - 0
+     - +6.8 FF
+     - 0
+     - 0; sign-off failed on equivalence (scan restitch fault) and slew on two nets
+     - 9,734 placed
+     - r10_final.rst
