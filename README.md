@@ -8,7 +8,7 @@ Routed and filled layout of run r10 (commit 38c082c), the closed database: SRAM 
 
 ## Targets and results
 
-The design is not signed off, and there is no release. Run r10 rebuilt commit 38c082c from a clean checkout into an empty `build/` with `make signoff`; its timing, clock tree, DRC and LVS pass, but its final netlist does not match the RTL, because the scan restitch after the clock tree rewired two nets (`runs/r10_final.rst`). The fault is fixed and guarded by a new check after the tree stage (commit 7d4346b), which has not yet been run to GDS. Every miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off, and there is no release. Run r10 rebuilt commit 38c082c from a clean checkout into an empty `build/` with `make signoff`, which built the GDS and then stopped when the Vt recovery refused its result; the whole `signoff` run on the closed database was started by hand. Its timing, clock tree, DRC and LVS pass, but its final netlist does not match the RTL, because the scan restitch after the clock tree moved two placement buffers that also drove logic (`runs/r10_final.rst`). The fault is fixed and guarded by a new check after the tree stage (commit 7d4346b), which has not yet been run to GDS. Every miss stands in `signoff/pending` with its figure and cause.
 
 Figures come from the whole `signoff` run on the closed database of r10 unless the row names another run; `runs/runs.rst` gives each run's commit. The design is flat, so the block's own timing is its flat timing.
 
