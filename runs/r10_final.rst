@@ -104,6 +104,6 @@ Setup and hold passed at every corner in both modes, and so did structure (the s
 
 - Logic. The restitch after the tree walked back from ``scan_out`` past the port buffer to a placement buffer that the old last flop of chain 0 shared with its own logic, and moved it to the new last flop. That rewired ``wd_in[114]`` of way 0 and, through the evict FIFO's last flop, 143 registers. The walk now stops at the first net with other loads (commit 7d4346b), and ``scripts/check_connectivity.py`` now runs after the tree stage and fails on any logic pin whose driver changed. It finds 11 changed cells in the r10 databases and none when the fixed stage runs alone on the r10 placement, where all eight chains shift. The fix has not yet been run to GDS.
 - Slew. The 27 pins sit on two select nets of 30 loads each behind ``BUFx6f`` cells (``net6164``, ``net6166``), spread over 51 um of the centre column and routed 175 um, mostly on M3. The fanout limit of 64 left them as they were, and the estimates before routing kept them under the repair's 256 ps. They reach 362 ps at SS after routing, a factor of at least 1.41 on the estimate. A larger slew margin for repair, or a lower fanout limit for such spread nets, is the next fix and has not been tried.
-- Recovery. The recovery stage swapped 5,408 cells and then read setup at SS as -686 ps (TNS -1,359 ps) against +4.5 ps before, so it printed FAIL and wrote no database, as its final check requires. The path reports that the same session wrote next (``6_0_recovery_setup.rpt``, five paths for each group) show no violated path, the worst clk path at +4.8 ps. The final check reads ``sta::worst_slack``, which therefore disagrees with the path search after the swaps; the cause was not found, and a second try with a check on the path search stopped on a script error before it could tell. On the r7 copy the stage had kept setup at +3.9 ps with 6,008 swaps.
+- Recovery. The recovery stage swapped 5,408 cells and then read setup at SS as -686 ps (TNS -1,359 ps) against +4.5 ps before, so it printed FAIL and wrote no database, as its final check requires. The path reports that the same session wrote next (``6_0_recovery_setup.rpt``, five paths for each group) show no violated path, the worst clk path at +4.8 ps. A second run of the stage with a path search added at its end (``sta::find_timing_paths``, one path for each group over both corners) found the worst paths at +4.8 ps (``clk``), +437.7 ps (``path delay``) and +4,941 ps (``ring_clk``), while ``sta::worst_slack`` still read -686 ps at SS and -389 ps at FF. The final check therefore reads an endpoint that the path search does not return; which endpoint that is was not found. On the r7 copy the stage had kept setup at +3.9 ps with 6,008 swaps.
 
 The pending row for ``clocks`` is replaced by rows for these misses. ``runs/signoff.csv`` still holds the r7 figures, because r10's netlist is not the design.
