@@ -258,6 +258,10 @@ foreach vt {R L} {
 # CLOSED FIGURES HOLD
 # Setup WNS and TNS at SS, hold at FF and the electrical counts may not be
 # worse than on the closed database.
+# The timer's running worst slack went stale over thousands of swaps and swaps
+# back: on r10 it read -686 ps at SS where a full update of the same swaps
+# reads +4.8 ps. Delays are therefore recomputed in full first.
+sta::delays_invalid
 sfe_summary $report recovered
 set failures {}
 if {[sta::worst_slack -corner slow -max] < min($closed_setup, $setup_guard)} {
