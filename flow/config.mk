@@ -70,6 +70,10 @@ export SFE_LEAF_SINKS = 16
 export SFE_LEAF_DIAMETER = 20
 export SFE_LEAF_REACH = 15
 export SFE_MAX_FANOUT = 64
+# On the r10 global route, a limit of 120 um left the worst load slew at 265 ps
+# and 90 um took 709 buffers to clear all 71 pins over 320 ps. 90 is kept, since
+# routing raised the slew of some pins by a third over its estimate.
+export SFE_MAX_WIRE_LENGTH = 90
 export SFE_SRAM_CLOCK_LEVELS = 3
 export SFE_BALANCE_BUFFER = BUFx4_ASAP7_75t_R
 export SFE_BALANCE_STEP = 30
