@@ -70,10 +70,6 @@ export SFE_LEAF_SINKS = 16
 export SFE_LEAF_DIAMETER = 20
 export SFE_LEAF_REACH = 15
 export SFE_MAX_FANOUT = 64
-# On the r10 global route, a limit of 120 um left the worst load slew at 265 ps
-# and 90 um took 709 buffers to clear all 71 pins over 320 ps. 90 is kept, since
-# routing raised the slew of some pins by a third over its estimate.
-export SFE_MAX_WIRE_LENGTH = 90
 export SFE_SRAM_CLOCK_LEVELS = 3
 export SFE_BALANCE_BUFFER = BUFx4_ASAP7_75t_R
 export SFE_BALANCE_STEP = 30
@@ -90,6 +86,14 @@ export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Nets whose loads exceed 80% of the 320 ps limit on the global route are split
+# into parts of at most 12 loads within 20 um. Routing lowered those slews by 7
+# to 17% against this estimate in r10.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/spread_nets.tcl
+export SFE_SPLIT_SLEW = 256
+export SFE_SPLIT_BUFFER = BUFx4f_ASAP7_75t_R
+export SFE_SPLIT_LOADS = 12
+export SFE_SPLIT_SPAN = 20
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

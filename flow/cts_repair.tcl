@@ -316,18 +316,13 @@ set_max_fanout $::env(SFE_MAX_FANOUT) [current_design]
 detailed_placement
 estimate_parasitics -placement
 
-# RESET BYPASS AND LONG WIRES
+# RESET BYPASS
 # With scan_mode held at 0 the bypass gate's output is a constant, so repair
 # never sees its net, whose slew and load count in both modes at sign-off. It is
 # repaired once with scan_mode free, ahead of the group balance, since repair
 # may buffer long clock nets as well.
-# Repair judges slew at the driver only. On M2 and M3 a strong driver at one end
-# of a spread net left its far loads over the limit: 74 ps at the driver and
-# 389 ps at the loads on the r10 global route. A wire-length limit splits such
-# nets before timing repair sees them.
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-  -max_wire_length $::env(SFE_MAX_WIRE_LENGTH)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement

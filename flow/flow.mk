@@ -57,7 +57,7 @@ $(FLOW_STAMPS)/checks.sha1: FORCE
 $(FLOW_STAMPS)/cts.sha1: FORCE
 	$(call content_stamp,$(CTS_FILES),CLOCK.TREE,)
 $(FLOW_STAMPS)/grt.sha1: FORCE
-	$(call content_stamp,,GLOBAL.ROUTE,)
+	$(call content_stamp,flow/spread_nets.tcl,GLOBAL.ROUTE,)
 $(FLOW_STAMPS)/route.sha1: FORCE
 	$(call content_stamp,,DETAILED.ROUTE,)
 $(FLOW_STAMPS)/eco.sha1: FORCE
