@@ -50,6 +50,95 @@ if {$::env(SFE_ECO_STEP) eq "repair"} {
   repair_timing -setup -setup_margin $::env(SFE_ECO_SETUP_MARGIN) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
+  # CLOCK BUFFER FLAVOR
+  # A path that flavor swaps cannot close is most often launched from a group
+  # that the balance delayed. Its balance buffers are tried one at a time in
+  # SLVT, which moves the launch earlier without a new cell or wire. A swap is
+  # kept when setup WNS at SS improves and hold at both corners stays above
+  # 5 ps, or where it was lower, no lower. The running worst slack can go stale over
+  # swaps and swaps back, so the result is timed again in full and dropped
+  # if it is not better.
+  proc sfe_launch_balance {start} {
+    set found {}
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      return $found
+    }
+    set clock [[$iterm getInst] findITerm CLK]
+    while {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match clk_balance_* [$inst getName]]} {
+        lappend found $inst
+      }
+      set clock [$inst findITerm A]
+      if {$clock eq "NULL"} {
+        set clock [$inst findITerm CLK]
+      }
+    }
+    return $found
+  }
+
+  set db [ord::get_db]
+  set setup_before [sta::worst_slack -corner slow -max]
+  set hold_floor {}
+  foreach corner $::env(CORNERS) {
+    dict set hold_floor $corner [expr {min([sta::worst_slack -corner $corner -min], 5.0)}]
+  }
+
+  # Paths are gone once a swap updates the timing, so the buffers are listed first.
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    foreach inst [sfe_launch_balance [lindex [[$path_end path] pins] 0]] {
+      if {[lsearch -exact $candidates $inst] < 0} {
+        lappend candidates $inst
+      }
+    }
+  }
+  set clock_swaps {}
+  foreach inst $candidates {
+    set old [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$old getName] -> stem]} continue
+    set new [$db findMaster ${stem}SL]
+    if {$new eq "NULL"} continue
+    set setup [sta::worst_slack -corner slow -max]
+    $inst swapMaster $new
+    set keep [expr {[sta::worst_slack -corner slow -max] > $setup}]
+    foreach corner $::env(CORNERS) {
+      if {[sta::worst_slack -corner $corner -min] < [dict get $hold_floor $corner]} {
+        set keep 0
+      }
+    }
+    if {$keep} {
+      lappend clock_swaps [list $inst $old]
+    } else {
+      $inst swapMaster $old
+    }
+  }
+  sta::delays_invalid
+  set held 1
+  if {[sta::worst_slack -corner slow -max] <= $setup_before} {
+    set held 0
+  }
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -min] < [dict get $hold_floor $corner]} {
+      set held 0
+    }
+  }
+  if {!$held} {
+    foreach entry $clock_swaps {
+      lassign $entry inst old
+      $inst swapMaster $old
+    }
+    sta::delays_invalid
+  }
+  if {$held} {
+    puts $report "[llength $clock_swaps] balance buffers swapped to SLVT"
+  } else {
+    puts $report "[llength $clock_swaps] balance buffer swaps undone, since the full update did not confirm them"
+  }
+
   set swaps [open $swap_file w]
   foreach inst [$block getInsts] {
     set name [$inst getName]
