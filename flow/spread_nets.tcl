@@ -1,9 +1,10 @@
 # SPREAD NETS
 # Repair judges slew at the driver. A strong driver at one end of a net whose
-# loads are spread over the low layers leaves the far loads over the limit:
-# the scan enable of the way 2 channel read 74 ps at its BUFx6f and 561 ps at
-# its flops on the global route of r11's placement, and 167 ps there under the
-# placement estimate, so the stage before routing cannot see it. Each such net
+# loads are spread over the low layers leaves the far loads over the limit. A
+# select net of r10 read 74 ps at its BUFx6f and 389 ps at its far loads on the
+# global route. The scan enable of the way 2 channel read 561 ps at its far
+# flops on the global route of r11's placement and 167 ps under the placement
+# estimate, so the stages before routing cannot see it. Each such net
 # is split here: its loads are halved along the longer side of their box until
 # a part holds at most SFE_SPLIT_LOADS loads within SFE_SPLIT_SPAN um, and each
 # part gets a buffer at its centre. A net whose loads form one part, far from
@@ -64,53 +65,42 @@ proc sfe_spread_nets {limit} {
   return $nets
 }
 
+# One pass only. After the incremental route the estimate still gave the new
+# nets the slews of the nets that they came from, so a second pass in the same
+# session only stacked repeaters (73 buffers where 33 served, and 8 ps more of
+# setup lost on the r11 placement).
+set nets [sfe_spread_nets $slew_limit]
 set split_report [open $::env(REPORTS_DIR)/5_1_grt_split.txt w]
-foreach pass {1 2 3} {
-  set nets [sfe_spread_nets $slew_limit]
-  utl::info FLW 970 "split pass $pass: [dict size $nets] nets with loads over [format %.0f $slew_limit] ps"
-  if {![dict size $nets]} break
-  global_route -start_incremental
-  dict for {name entry} $nets {
-    lassign $entry net slew
-    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    set parts [sfe_split_parts $loads]
-    puts $split_report [format "pass %d  %-40s %4d loads  %6.1f ps  %d parts" $pass $name [llength $loads] $slew [llength $parts]]
-    if {[llength $parts] == 1} {
-      if {![llength $drivers]} continue
-      lassign [sfe_pin_xy [lindex $drivers 0]] dx dy
-      lassign [sfe_load_box $loads] x0 y0 x1 y1
-      set locations [list [list [expr {($dx + ($x0 + $x1) / 2) / 2}] [expr {($dy + ($y0 + $y1) / 2) / 2}]]]
-    } else {
-      set locations {}
-      foreach part $parts {
-        lassign [sfe_load_box $part] x0 y0 x1 y1
-        lappend locations [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-      }
-    }
-    foreach part $parts location $locations {
-      incr split_count
-      insert_buffer -buffer_cell $split_cell -load_pins $part -location $location \
-        -buffer_name split_$split_count -net_name split_net_$split_count
+global_route -start_incremental
+dict for {name entry} $nets {
+  lassign $entry net slew
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set parts [sfe_split_parts $loads]
+  puts $split_report [format "%-50s %4d loads  %6.1f ps  %d parts" $name [llength $loads] $slew [llength $parts]]
+  if {[llength $parts] == 1} {
+    if {![llength $drivers]} continue
+    lassign [sfe_pin_xy [lindex $drivers 0]] dx dy
+    lassign [sfe_load_box $loads] x0 y0 x1 y1
+    set locations [list [list [expr {($dx + ($x0 + $x1) / 2) / 2}] [expr {($dy + ($y0 + $y1) / 2) / 2}]]]
+  } else {
+    set locations {}
+    foreach part $parts {
+      lassign [sfe_load_box $part] x0 y0 x1 y1
+      lappend locations [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     }
   }
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-
-  # New parasitics alone left the slews of the new nets stale in the timer.
-  sta::delays_invalid
-}
-set left [sfe_spread_nets $slew_limit]
-dict for {name entry} $left {
-  puts $split_report [format "left    %-40s %6.1f ps" $name [lindex $entry 1]]
+  foreach part $parts location $locations {
+    incr split_count
+    insert_buffer -buffer_cell $split_cell -load_pins $part -location $location \
+      -buffer_name split_$split_count -net_name split_net_$split_count
+  }
 }
 close $split_report
-utl::info FLW 971 "$split_count split buffers; [dict size $left] nets still over [format %.0f $slew_limit] ps"
+utl::info FLW 970 "[dict size $nets] nets with loads over [format %.0f $slew_limit] ps split by $split_count buffers"
 
 # The split buffers add a stage to the nets that they cut, so timing is
-# repaired again on the new route.
-global_route -start_incremental
+# repaired again.
 repair_timing_helper
 detailed_placement
 global_route -end_incremental
