@@ -136,3 +136,33 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - 0; sign-off failed on equivalence (scan restitch fault) and slew on two nets
      - 9,734 placed
      - r10_final.rst
+   * - r11
+     - 9f3f5cd (flow ea178e7, clean checkout)
+     - global route, stopped in detailed routing
+     - -24.1 (global route)
+     - -60.9 (global route)
+     - not run
+     - 0
+     - not run; 42 load pins over 320 ps on the global route
+     - 
+     - r11_trials.rst
+   * - r11 trials
+     - 9f3f5cd
+     - global route, on the r11 placement
+     - -3.8 (t64s)
+     - -6.6 (t64s)
+     - +15.0 FF (t64s)
+     - 0
+     - not run
+     - 
+     - r11_trials.rst
+   * - r12
+     - 9f3f5cd (flow f7e05ca, clean checkout)
+     - global route, stopped in detailed routing
+     - -3.7 (repair's own figure)
+     - -6.4 (repair's own figure)
+     - not run
+     - 0
+     - not run
+     - 
+     - r11_trials.rst
