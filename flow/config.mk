@@ -100,6 +100,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ECO
 export SFE_ECO_SETUP_MARGIN = 3
+export SFE_ECO_HOLD_MARGIN = 3
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl

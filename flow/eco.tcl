@@ -58,7 +58,7 @@ if {$::env(SFE_ECO_STEP) eq "repair"} {
   # 5 ps, or where it was lower, no lower. The running worst slack can go stale over
   # swaps and swaps back, so the result is timed again in full and dropped
   # if it is not better.
-  proc sfe_launch_balance {start} {
+  proc sfe_clock_balance {start} {
     set found {}
     set iterm [sta::sta_to_db_pin $start]
     if {$iterm eq "NULL" || $iterm eq ""} {
@@ -80,6 +80,22 @@ if {$::env(SFE_ECO_STEP) eq "repair"} {
     return $found
   }
 
+  # A path's pins run from its endpoint back to its clock source. The data
+  # part ends at the launching flop's clock pin, or at an input port.
+  proc sfe_path_parts {path_end} {
+    set pins [[$path_end path] pins]
+    set data {}
+    set launch ""
+    foreach pin [lrange $pins 1 end] {
+      if {[get_property $pin direction] eq "input" && [string match */CLK [get_full_name $pin]]} {
+        set launch $pin
+        break
+      }
+      lappend data $pin
+    }
+    return [list [lindex $pins 0] $data $launch]
+  }
+
   set db [ord::get_db]
   set setup_before [sta::worst_slack -corner slow -max]
   set hold_floor {}
@@ -90,7 +106,9 @@ if {$::env(SFE_ECO_STEP) eq "repair"} {
   # Paths are gone once a swap updates the timing, so the buffers are listed first.
   set candidates {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-    foreach inst [sfe_launch_balance [lindex [[$path_end path] pins] 0]] {
+    set launch [lindex [sfe_path_parts $path_end] 2]
+    if {$launch eq ""} continue
+    foreach inst [sfe_clock_balance $launch] {
       if {[lsearch -exact $candidates $inst] < 0} {
         lappend candidates $inst
       }
@@ -137,6 +155,108 @@ if {$::env(SFE_ECO_STEP) eq "repair"} {
     puts $report "[llength $clock_swaps] balance buffers swapped to SLVT"
   } else {
     puts $report "[llength $clock_swaps] balance buffer swaps undone, since the full update did not confirm them"
+  }
+
+  # HOLD BY FLAVOR
+  # Detailed routing left five hold misses at FF in r13, to -3.0 ps, where
+  # global route had +15 ps. Each endpoint under SFE_ECO_HOLD_MARGIN at either
+  # corner has the cells of its shortest path tried in the next slower flavor,
+  # from the endpoint back, one at a time. A swap is kept when the endpoint's
+  # hold improves and the setup slack through the cell stays above
+  # SFE_ECO_SETUP_MARGIN or what it was. A full update then confirms the set.
+  # The worst of r13 ran through RVT cells only, from a group whose clock
+  # arrived 83 ps ahead of the capturing group's at FF.
+  set hold_margin $::env(SFE_ECO_HOLD_MARGIN)
+  set setup_floor $::env(SFE_ECO_SETUP_MARGIN)
+  proc sfe_worst_hold {} {
+    set worst 1e9
+    foreach corner $::env(CORNERS) {
+      set worst [expr {min($worst, [sta::worst_slack -corner $corner -min])}]
+    }
+    return $worst
+  }
+  proc sfe_pin_slack {name property} {
+    set value [get_property [sta::find_pin $name] $property]
+    return [expr {[string is double -strict $value] ? $value : 1e9}]
+  }
+  set hold_before [sfe_worst_hold]
+  set setup_before [sta::worst_slack -corner slow -max]
+
+  # Paths are gone once a swap updates the timing, so cells are listed first.
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+      lassign [sfe_path_parts $path_end] end_pin data
+      set end_iterm [sta::sta_to_db_pin $end_pin]
+      if {$end_iterm eq "NULL" || $end_iterm eq ""} continue
+      set endpoint "[[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]"
+      if {[dict exists $misses $endpoint]} continue
+      set cells {}
+      foreach pin $data {
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        lappend cells [$iterm getInst]
+      }
+      dict set misses $endpoint [list $cells [sfe_clock_balance $end_pin]]
+    }
+  }
+
+  set hold_swaps {}
+  dict for {endpoint entry} $misses {
+    lassign $entry cells balance
+    foreach inst $cells {
+      if {[sfe_pin_slack $endpoint slack_min] >= $hold_margin} break
+      set old [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$old getName] -> stem vt]} continue
+      set new [$db findMaster ${stem}[expr {$vt eq "SL" ? "L" : "R"}]]
+      if {$new eq "NULL"} continue
+      set outputs [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        string cat [$inst getName] / [[$iterm getMTerm] getName]
+      }]
+      set hold [sfe_pin_slack $endpoint slack_min]
+      set setup [tcl::mathfunc::min {*}[lmap name $outputs {sfe_pin_slack $name slack_max}]]
+      $inst swapMaster $new
+      set new_setup [tcl::mathfunc::min {*}[lmap name $outputs {sfe_pin_slack $name slack_max}]]
+      if {[sfe_pin_slack $endpoint slack_min] > $hold && $new_setup >= min($setup, $setup_floor)} {
+        lappend hold_swaps [list $inst $old]
+      } else {
+        $inst swapMaster $old
+      }
+    }
+
+    # Paths of RVT cells only are left to the capture clock. A faster balance
+    # buffer ahead of the capturing group moves its edge earlier, which the
+    # group's own launch paths must afford in hold and its capture paths in
+    # setup.
+    foreach inst $balance {
+      if {[sfe_pin_slack $endpoint slack_min] >= $hold_margin} break
+      set old [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$old getName] -> stem]} continue
+      set new [$db findMaster ${stem}SL]
+      if {$new eq "NULL"} continue
+      set hold [sfe_pin_slack $endpoint slack_min]
+      set worst_hold [sfe_worst_hold]
+      $inst swapMaster $new
+      if {[sfe_pin_slack $endpoint slack_min] > $hold && [sfe_worst_hold] >= min($worst_hold, $hold)
+          && [sta::worst_slack -corner slow -max] >= min($setup_before, $setup_floor)} {
+        lappend hold_swaps [list $inst $old]
+      } else {
+        $inst swapMaster $old
+      }
+    }
+  }
+  sta::delays_invalid
+  if {[sfe_worst_hold] <= $hold_before || [sta::worst_slack -corner slow -max] < min($setup_before, $setup_floor)} {
+    foreach entry $hold_swaps {
+      lassign $entry inst old
+      $inst swapMaster $old
+    }
+    sta::delays_invalid
+    puts $report "[llength $hold_swaps] hold swaps undone, since the full update did not confirm them"
+  } else {
+    puts $report "[llength $hold_swaps] cells swapped to a slower flavor for hold"
   }
 
   set swaps [open $swap_file w]
