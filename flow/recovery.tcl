@@ -262,6 +262,55 @@ foreach vt {R L} {
 # back: on r10 it read -686 ps at SS where a full update of the same swaps
 # reads +4.8 ps. Delays are therefore recomputed in full first.
 sta::delays_invalid
+
+# The guard reads slacks on the watched pins as the timer updates them, and on
+# r13 the full update still found setup at SS 0.3 ps under the closed figure.
+# Swaps on the paths that fall short, and on the loads of their nets, are
+# undone until the full update holds the closed figures.
+# Paths are gone once a swap updates the timing, so names are listed first.
+proc sfe_undo_on_paths {path_ends} {
+  global swaps closed_masters db
+  set block [ord::get_db_block]
+  set names {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      lappend names [[$iterm getInst] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        lappend names [[$load getInst] getName]
+      }
+    }
+  }
+  set undone 0
+  foreach name [lsort -unique $names] {
+    if {![dict exists $swaps $name]} continue
+    [$block findInst $name] swapMaster [$db findMaster [dict get $closed_masters $name]]
+    dict unset swaps $name
+    incr undone
+  }
+  return $undone
+}
+
+for {set round 1} {$round <= 5} {incr round} {
+  set short {}
+  if {[sta::worst_slack -corner slow -max] < min($closed_setup, $setup_guard)} {
+    lappend short {*}[find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 5 \
+      -slack_max [expr {min($closed_setup, $setup_guard)}]]
+  }
+  if {[sta::worst_slack -corner fast -min] < min($closed_hold, $hold_guard)} {
+    lappend short {*}[find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 5 \
+      -slack_max [expr {min($closed_hold, $hold_guard)}]]
+  }
+  if {![llength $short]} break
+  set undone [sfe_undo_on_paths $short]
+  puts $report "round $round: $undone swaps undone on [llength $short] paths short of the closed figures"
+  flush $report
+  sta::delays_invalid
+  if {!$undone} break
+}
 sfe_summary $report recovered
 set failures {}
 if {[sta::worst_slack -corner slow -max] < min($closed_setup, $setup_guard)} {
