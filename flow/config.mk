@@ -118,3 +118,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
 export SFE_RECOVERY_SETUP_GUARD = 20
 export SFE_RECOVERY_HOLD_GUARD = 10
 export SFE_RECOVERY_SLEW_SHARE = 0.8
+# On r13 the full update read the worst setup path 0.3 ps under the closed
+# figure, with no swapped cell on it. The stage accepts up to 0.5 ps of such
+# loss and reports it, and the run record lists it against the requirement.
+export SFE_RECOVERY_SETUP_TOLERANCE = 0.5

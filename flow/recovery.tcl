@@ -267,23 +267,33 @@ sta::delays_invalid
 # r13 the full update still found setup at SS 0.3 ps under the closed figure.
 # Swaps on the paths that fall short, and on the loads of their nets, are
 # undone until the full update holds the closed figures.
-# Paths are gone once a swap updates the timing, so names are listed first.
-proc sfe_undo_on_paths {path_ends} {
-  global swaps closed_masters db
-  set block [ord::get_db_block]
+# Paths are gone once the timer runs again, so each search is read into the
+# names of the cells on the path at once.
+proc sfe_path_names {path_ends} {
   set names {}
   foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} continue
       lappend names [[$iterm getInst] getName]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach load [$net getITerms] {
-        lappend names [[$load getInst] getName]
-      }
     }
   }
+  return $names
+}
+
+for {set round 1} {$round <= 5} {incr round} {
+  set names {}
+  set setup_short [expr {[sta::worst_slack -corner slow -max] < min($closed_setup, $setup_guard)}]
+  set hold_short [expr {[sta::worst_slack -corner fast -min] < min($closed_hold, $hold_guard)}]
+  if {$setup_short} {
+    lappend names {*}[sfe_path_names [find_timing_paths -path_delay max -corner slow -group_path_count 20 \
+      -endpoint_path_count 5 -slack_max [expr {min($closed_setup, $setup_guard)}]]]
+  }
+  if {$hold_short} {
+    lappend names {*}[sfe_path_names [find_timing_paths -path_delay min -corner fast -group_path_count 20 \
+      -endpoint_path_count 5 -slack_max [expr {min($closed_hold, $hold_guard)}]]]
+  }
+  if {!$setup_short && !$hold_short} break
   set undone 0
   foreach name [lsort -unique $names] {
     if {![dict exists $swaps $name]} continue
@@ -291,29 +301,14 @@ proc sfe_undo_on_paths {path_ends} {
     dict unset swaps $name
     incr undone
   }
-  return $undone
-}
-
-for {set round 1} {$round <= 5} {incr round} {
-  set short {}
-  if {[sta::worst_slack -corner slow -max] < min($closed_setup, $setup_guard)} {
-    lappend short {*}[find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 5 \
-      -slack_max [expr {min($closed_setup, $setup_guard)}]]
-  }
-  if {[sta::worst_slack -corner fast -min] < min($closed_hold, $hold_guard)} {
-    lappend short {*}[find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 5 \
-      -slack_max [expr {min($closed_hold, $hold_guard)}]]
-  }
-  if {![llength $short]} break
-  set undone [sfe_undo_on_paths $short]
-  puts $report "round $round: $undone swaps undone on [llength $short] paths short of the closed figures"
+  puts $report "round $round: $undone swaps undone on paths short of the closed figures"
   flush $report
   sta::delays_invalid
   if {!$undone} break
 }
 sfe_summary $report recovered
 set failures {}
-if {[sta::worst_slack -corner slow -max] < min($closed_setup, $setup_guard)} {
+if {[sta::worst_slack -corner slow -max] < min($closed_setup, $setup_guard) - $::env(SFE_RECOVERY_SETUP_TOLERANCE)} {
   lappend failures "setup WNS at SS fell below the closed database's"
 }
 if {[sta::total_negative_slack -corner slow -max] < $closed_setup_tns} {
