@@ -25,14 +25,14 @@ Falcon-SFE is handed to the SoC top as one hard block, ``falcon_sfe``, with thes
 
 ``make views`` needs a routed database and its GDS beside it. It reads the Vt-recovered database of ``make recovery`` (``build/flow/results/asap7/falcon_sfe/recovery/6_final.odb``), which is the one handed off and has its own sign-off level, ``signoff/falcon_sfe_recovery.toml``, unless ``CHECK_ODB`` names another. ``make top-check`` then reads the LEF and Liberty of each corner as a top would, under a wrapper that passes every port straight through, and compares the slack of each port and the clock insertion with the flat database on the views' own SPEF.
 
-The Liberty views are written without the OCV derates. A top must apply its own 5% derates to the block's arcs, which then agree with the flat block within 15 ps at the outputs for setup (r7, recovered database). The setup and hold arcs of the inputs are timing checks and take no derate, so they are optimistic against the flat block by 33 ps on average and 45 ps at worst at SS (25 ps at FF). The hold arcs of the outputs are optimistic by up to 126 ps at SS on ``ev_valid``. Until the views carry their derates, the top keeps that margin on the block's input budgets, or times the block flat with its SPEF.
+The Liberty views are written without the OCV derates. On the recovered database of r13, ``make top-check`` found the output setup arcs within 19 ps of the flat block (0.8 ps on average) at SS and FF. The setup and hold arcs of the inputs are timing checks and take no derate, so they are optimistic against the flat block by 30 ps on average and 38 ps at worst at SS (17 and 22 ps at FF). The hold arcs of the outputs are optimistic by up to 140 ps at SS on ``ev_valid`` (88 ps at FF). Until the views carry their derates, the top keeps that margin on the block's input budgets and ``ev_valid``, or times the block flat with its SPEF.
 
 Placement at the top
 --------------------
 
 The block is a strip about 5 to 1 with its long edges against the front end (north) and the spill path (south). The point interface and ``clk`` sit at the centre of the north edge, the eviction interface at the centre of the south edge, and the ring, its clock and reset and the scan ports on the west edge. Signals use M2 to M7 and the supply M8 and M9, so the top may route over the block only on M8 and M9, between the block's own straps.
 
-The die is 442.53 x 88.56 um. Pin positions are centres along the edge from the die's lower left corner, measured on the r7 database. The Vt recovery moves no pin.
+The die is 442.53 x 88.56 um. Pin positions are centres along the edge from the die's lower left corner, measured on the recovered database of r13. The Vt recovery moves no pin.
 
 .. list-table::
    :header-rows: 1
@@ -56,19 +56,19 @@ The die is 442.53 x 88.56 um. Pin positions are centres along the edge from the 
    * - west
      - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
-     - 75.9 to 86.4
+     - 75.9 to 86.3
    * - west
      - M4
      - ``scan_en``, ``scan_mode``
-     - 75.8 to 76.8
+     - 76.8 to 85.1
    * - west
      - M4
      - ``scan_in[7:0]``
-     - 2.7 to 79.4
+     - 2.8 to 79.1
    * - west
      - M4
      - ``scan_out[7:0]``
-     - 43.2 to 86.2
+     - 2.6 to 17.4
    * - top
      - M9
      - ``VDD``, ``VSS``
@@ -88,32 +88,30 @@ Clocks
      - Earliest to latest register, Liberty view (ps)
    * - ``clk``
      - SS
-     - 566
-     - 500 to 590
+     - 536
+     - 361 to 573
    * - ``clk``
      - TT
-     - 426
+     - 403
      -
    * - ``clk``
      - FF
-     - 342
-     - 304 to 361
+     - 323
+     - 232 to 348
    * - ``ring_clk``
      - SS
-     - 219
-     - 149 to 197
+     - 233
+     - 149 to 218
    * - ``ring_clk``
      - TT
-     - 152
+     - 163
      -
    * - ``ring_clk``
      - FF
-     - 114
-     - 81 to 107
+     - 123
+     - 80 to 126
 
-The mean arrivals come from the r7 sign-off run and include the BUFx2 driver that the SDC puts on the clock ports. The Liberty spans come from the views of the r7 recovered database, written without a driver; there the flat mean at ``clk`` is 550 ps at SS and 335 ps at FF, within 5 ps of the span's midpoint. The top reads the insertion from the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which count only on a propagated clock.
-
-The tree of r8 and later is shallower in its gated branches, and its SRAMs are clocked from the trunk. On the closed database of r10 the mean ``clk`` arrival at sign-off was 522 ps at SS, against 566 ps in r7, and 281 ps at FF at the tree stage. The views of r10 were not written, because its recovery did not finish, so the table above still holds the r7 figures that a top must replace with those of the delivered views.
+The mean arrivals come from the sign-off run of r13 and include the BUFx2 driver that the SDC puts on the clock ports. The Liberty spans come from the views of the recovered r13 database, written without a driver. There the flat mean at ``clk`` is 520 ps at SS and 315 ps at FF. The span's earliest pins are the SRAMs' clock pins, which the trunk feeds ahead of the registers, so the midpoint of the span lies 53 ps (SS) and 26 ps (FF) below the registers' mean, and the top must balance to the mean in the table, not to the midpoint. The top reads the insertion from the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which count only on a propagated clock.
 
 Resets
 ------
@@ -146,12 +144,12 @@ Power
 
 The supply enters from bumps above the block onto the M9 straps, which are the block's ``VDD`` and ``VSS`` pins (2 um wide at a 6.25 um pitch). The drop analysis assumes each rail's bumps 50 um apart along and across the block, with the VDD and VSS bumps offset by 25 um along the block. Each bump is a 16 um pad, and its current enters the M9 straps of its rail that lie under the pad. The drop limit of 2% of the supply belongs to the block alone. A top that adds its own drop above the bumps must share the rail's budget with the block.
 
-The block used 1.06% on ``VDD`` (7.45 mV, worst at an SRAM of way 3) and 0.84% on ``VSS`` (5.9 mV) at TT on the workload (r7). The Vt-recovered database of r7 gave the same drop.
+The block used 1.06% on ``VDD`` (7.44 mV, worst at an SRAM of way 3) and 0.85% on ``VSS`` (5.94 mV) at TT on the workload (r13, closed database). The Vt-recovered database of r13 gave the same worst drop.
 
 Scan
 ----
 
-Eight chains are stitched after placement. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, and shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` at 1. ASAP7 scan flops have only an inverted output, so data are inverted at some flops along a chain. ``make views`` writes the chain table with the netlist, after the scan check has shifted a pattern through every chain of that netlist. On r7:
+Eight chains are stitched after placement. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, and shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` at 1. ASAP7 scan flops have only an inverted output, so data are inverted at some flops along a chain. ``make views`` writes the chain table with the netlist, after the scan check has shifted a pattern through every chain of that netlist. On the recovered database of r13:
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +185,7 @@ Eight chains are stitched after placement. Chains 0 to 6 hold ``clk`` flops and 
      - 287
      - inverted
 
-The chains have been restitched by clock group after the tree since r8, so their order differs from the r7 table above, and each ``make views`` writes the table afresh.
+The chains are restitched by clock group after the tree, so their order follows the tree of each run, and each ``make views`` writes the table afresh.
 
 Typical-only SRAM view
 ----------------------
@@ -196,4 +194,4 @@ The ``fakeram_256x128`` has a typical Liberty view only, which every corner read
 
 - the SRAM arcs in every corner's timing, which carry a 10% derate in place of corner data, and so the SRAM read stage at SS and the SRAM input hold at FF;
 - the SRAMs' share of the block's Liberty views at SS and FF;
-- the SRAMs' leakage (1.03 mW of the block's 1.06 mW at TT on the recovered r7 database, and the same figure at SS, where the logic adds 0.26 mW) and their 4 mW each while accessed, on which the drop analysis rests.
+- the SRAMs' leakage (1.03 mW of the block's 1.06 mW at TT on the recovered r13 database, and the same figure at SS, where the cells add 0.24 mW) and their 4 mW each while accessed, on which the drop analysis rests.

@@ -1,7 +1,7 @@
 Falcon-SFE specification
 ========================
 
-Falcon-SFE is the surfel map fusion engine of the lidar SLAM SoC. It fuses map-frame lidar and stereo-depth points into a hashed surfel map held in ``2 x WAYS`` single-port SRAMs of 256 words by 128 bits, and sends every displaced surfel to the spill path. It is one flat ASAP7 block, ``falcon_sfe``, closed at 938 ps (1.066 GHz, the LPDDR5X-8533 command clock) at SS, 0.63 V, 100 C with 5% OCV, and held for hold at FF. ``WAYS`` is 4, which gives eight SRAMs and, in run r10, 57,406 synthesized and 62,839 placed cells.
+Falcon-SFE is the surfel map fusion engine of the lidar SLAM SoC. It fuses map-frame lidar and stereo-depth points into a hashed surfel map held in ``2 x WAYS`` single-port SRAMs of 256 words by 128 bits, and sends every displaced surfel to the spill path. It is one flat ASAP7 block, ``falcon_sfe``, closed at 938 ps (1.066 GHz, the LPDDR5X-8533 command clock) at SS, 0.63 V, 100 C with 5% OCV, and held for hold at FF. ``WAYS`` is 4, which gives eight SRAMs and, in run r13, 57,406 synthesized and 62,856 placed cells.
 
 The ports, registers, formats, arithmetic rules, ordering and resets are given in the interface specification. This page gives the structure behind them, the pipeline, the floorplan, the clocks and the budgets.
 
@@ -192,7 +192,7 @@ Budgets
      - 938 ps less 470 ps output delay and 28 ps uncertainty, from a register beside the pin
    * - Cells
      - 52,000 placed at ``WAYS`` = 4, the planning estimate
-     - run r10 measured 57,406 synthesized cells and 62,839 placed: 56,195 logic cells (clock gate clones included), 2,855 repair buffers, 1,797 clock buffers and 1,992 hold buffers (3.2%), besides 5,157 taps
+     - run r13 measured 57,406 synthesized cells and 62,856 placed: 56,201 logic cells (clock gate clones included), 2,917 repair buffers (31 of them splitting spread nets after global routing), 1,797 clock buffers and 1,941 hold buffers (3.1%), besides 5,157 taps
    * - Vt
      - SLVT at most 35%, RVT at least 30% of cells by count
      - RVT first, then a recovery after routing that swaps LVT and SLVT cells to a slower flavor in place wherever every path through them keeps 20 ps of setup at SS and 10 ps of hold at FF, or what the closed database had where that was less (``make recovery``). The 20 ps is 2% of the period, the tolerance of the sign-off record, and hold can fall only through the swapped cells' pin capacitance

@@ -166,3 +166,13 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - not run
      - 
      - r11_trials.rst
+   * - r13
+     - 9f3f5cd (flow a3bdeb3 clean checkout to routing; ECO, recovery and GDS from 803ddec in the same checkout)
+     - GDS, ECO, Vt recovery, sign-off of both levels, views
+     - +8.1 (+2.8 before the ECO; recovered +7.7)
+     - 0
+     - +1.4 FF (-11.0 before the ECO)
+     - 0
+     - 0; both levels pass every check but record, then re-recorded
+     - 9,742 placed
+     - r13_final.rst
