@@ -26,6 +26,13 @@ Verdicts
    SIGNOFF PASS falcon_sfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS falcon_sfe_recovery: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+With the new ``runs/signoff.csv`` committed (6b4dd85), ``signoff run --release`` on the same databases, in a checkout of that commit, judged the record as well:
+
+.. code-block:: text
+
+   SIGNOFF PASS falcon_sfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS falcon_sfe_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Slew of spread nets
 -------------------
 
@@ -179,6 +186,6 @@ The views carry no OCV derate, so the model is optimistic at the inputs and at t
 Not run or not checked
 ----------------------
 
-- ``signoff run --release`` RELEASE_STATE.
+- One uninterrupted ``make signoff`` from a clean checkout of the current commit, which the release asks for, has not been run.
 - The placement, tree and routing of r13 come from the clean run at a3bdeb3, and the later stages from 803ddec in the same checkout, so r13 is not one ``make signoff`` from a clean checkout.
 - The hold ECO's effect on a second routing of the same netlist, and a larger hold margin at global route, were not tried.

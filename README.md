@@ -6,11 +6,15 @@ Falcon-SFE is the surfel map fusion engine of a lidar SLAM SoC. It takes map-fra
 
 Routed and filled layout of run r13 after Vt recovery, the database that is handed off: SRAM pairs in purple with their channels between them, the centre column in the middle and the ring column on the west edge.
 
+## Status
+
+Both sign-off levels pass. On the databases of run r13, `signoff run --release` gave SIGNOFF PASS for `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), with `runs/signoff.csv` at commit 6b4dd85, and the project's own checks pass. Release 1.0 is not declared, because the release asks for one uninterrupted `make signoff` from a clean checkout, and r13 was finished in its checkout after three fixes, as below. The margins that remain thin and the one requirement still missed are listed under "What is closed and what is open".
+
 ## Targets and results
 
 Run r13 started from a clean checkout of commit a3bdeb3 with `build/` linked to a new, empty folder, and `make signoff NUM_CORES=12` built synthesis, placement, the clock tree, global and detailed routing, the ECO and the GDS from the committed files. That closed database missed hold at FF by 3.0 ps in the flow's final report, and the Vt recovery refused its result (setup at SS 0.3 ps under the closed figure). The fixes (commits 9a8e2da, 6172601 and 803ddec) were pulled into the same checkout and `make signoff` was run again. It rebuilt from the ECO stage on, because only the ECO and recovery scripts had changed, and ran both sign-off levels and the project's own checks. Placement, tree and routing therefore come from the clean run, and the ECO, recovery and GDS from commit 803ddec.
 
-In that run both `falcon_sfe` and `falcon_sfe_recovery` failed only the `record` check, since `runs/signoff.csv` still held the figures of r7, and every other check passed. `signoff run --record` then re-recorded both levels from the same databases (`runs/r13_final.rst` has the verdicts). Figures below come from the sign-off runs of r13; `runs/runs.rst` lists every run.
+In that run both `falcon_sfe` and `falcon_sfe_recovery` failed only the `record` check, since `runs/signoff.csv` still held the figures of r7, and every other check passed. `signoff run --record` then re-recorded both levels from the same databases (SIGNOFF PASS for both), and `signoff run --release` passed both against the new record (`runs/r13_final.rst` has the verdicts). Figures below come from the sign-off runs of r13; `runs/runs.rst` lists every run.
 
 | Target | Limit | Closed database | Recovered database | Met |
 |---|---|---|---|---|
@@ -61,7 +65,7 @@ Closed:
 - the project's own checks: scan shift through all eight chains on both databases, the four-state reset check in Icarus, the Vt mix and TT leakage, the proof of the constant carry-save bits and the connectivity check after the tree stage, each seen to fail once on a bad input. CI runs coverage and the proof as well.
 
 Open:
-- r13 is not one `make signoff` from a clean checkout: its ECO, recovery and GDS were rebuilt in the same checkout after three fixes, as described above;
+- release 1.0: r13 is not one `make signoff` from a clean checkout, since its ECO, recovery and GDS were rebuilt in the same checkout after three fixes, as described above; one uninterrupted run at the current commit is still to be made;
 - the margins are thin: hold at FF is +1.4 ps (on a path whose capture group arrives 83 ps after its launch group at FF), the worst slew is 319.6 ps against 320, and port skew is 44.4 ps against 46.9;
 - the Vt recovery lowers setup WNS at SS by 0.4 ps (+8.1 to +7.7 ps) on a path with no swapped cell, where the requirement asks for no loss; the stage accepts up to 0.5 ps and reports it. Its guard times `func` only, and shift setup fell from +572 to +472 ps (still passing);
 - the Liberty views carry no OCV derates (see the integration notes);
