@@ -107,18 +107,14 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
 
 # RECOVERY
-# Every path through a swapped cell or the drivers of its inputs keeps 20 ps of
-# setup and 10 ps of hold at SS and FF, or what the closed database had where
-# that was less, so paths already near zero are never touched. 20 ps is about
-# 2% of the period, the tolerance of the sign-off record, and leaves room for a
-# leaf repair of the clock after routing without undoing swaps. Hold can fall only
-# through the swapped cells' pin capacitance, so 10 ps, two thirds of the
-# repair margin, is enough. Slew on the swapped cells' nets stays within 80% of
-# the 320 ps Liberty limit, or what it was.
+# Every path through a swapped cell, the drivers of its inputs or the cells it
+# drives keeps 20 ps of setup and 10 ps of hold at SS and FF, or what the closed
+# database had where that was less, so paths already near zero are never
+# touched. 20 ps is about 2% of the period, the tolerance of the sign-off record,
+# and leaves room for a leaf repair of the clock after routing without undoing
+# swaps. Hold can fall only through the swapped cells' pin capacitance, so
+# 10 ps, two thirds of the repair margin, is enough. Slew on the swapped cells'
+# nets stays within 80% of the 320 ps Liberty limit, or what it was.
 export SFE_RECOVERY_SETUP_GUARD = 20
 export SFE_RECOVERY_HOLD_GUARD = 10
 export SFE_RECOVERY_SLEW_SHARE = 0.8
-# On r13 the full update read the worst setup path 0.3 ps under the closed
-# figure, with no swapped cell on it. The stage accepts up to 0.5 ps of such
-# loss and reports it, and the run record lists it against the requirement.
-export SFE_RECOVERY_SETUP_TOLERANCE = 0.5

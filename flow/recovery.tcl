@@ -76,8 +76,10 @@ proc sfe_same_footprint {old new} {
 
 # PINS THAT A SWAP CAN SLOW OR SPEED UP
 # Its own outputs and their loads see the weaker drive, and the drivers of its
-# inputs see the new pin capacitance. The guard reads the worst slack and the
-# slew on each of them.
+# inputs see the new pin capacitance. The timer gives an output the worst slew
+# over all input arcs, so a slower side input also slows a path through another
+# input of a load cell, and the outputs of the load cells are watched too. The
+# guard reads the worst slack and the slew on each of them.
 proc sfe_watched_pins {name} {
   set outputs {}
   set loads {}
@@ -89,6 +91,10 @@ proc sfe_watched_pins {name} {
       lappend outputs $pin
       foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
         lappend loads $load
+        if {[[[[sta::sta_to_db_pin $load] getInst] getMaster] isBlock]} continue
+        foreach load_output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+          lappend loads $load_output
+        }
       }
     } else {
       foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
@@ -265,17 +271,26 @@ sta::delays_invalid
 
 # The guard reads slacks on the watched pins as the timer updates them, and on
 # r13 the full update still found setup at SS 0.3 ps under the closed figure.
-# Swaps on the paths that fall short, and on the loads of their nets, are
-# undone until the full update holds the closed figures.
+# Swaps on the paths that fall short, and on the drivers of the other inputs of
+# their cells, are undone until the full update holds the closed figures.
 # Paths are gone once the timer runs again, so each search is read into the
-# names of the cells on the path at once.
+# names of the cells at once.
 proc sfe_path_names {path_ends} {
   set names {}
   foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} continue
-      lappend names [[$iterm getInst] getName]
+      set inst [$iterm getInst]
+      lappend names [$inst getName]
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach driver [[$input getNet] getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend names [[$driver getInst] getName]
+          }
+        }
+      }
     }
   }
   return $names
@@ -308,7 +323,7 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 sfe_summary $report recovered
 set failures {}
-if {[sta::worst_slack -corner slow -max] < min($closed_setup, $setup_guard) - $::env(SFE_RECOVERY_SETUP_TOLERANCE)} {
+if {[sta::worst_slack -corner slow -max] < min($closed_setup, $setup_guard)} {
   lappend failures "setup WNS at SS fell below the closed database's"
 }
 if {[sta::total_negative_slack -corner slow -max] < $closed_setup_tns} {
