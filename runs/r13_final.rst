@@ -181,7 +181,7 @@ Views
    fast  input hold    mean difference  +16.9 ps, largest   +21.1 ps at pt_data[98] (model -235.3, flat -256.4)
    fast  clk      clock insertion: model 231.5 to 347.6 ps, midpoint 289.6; flat mean arrival 315.3 ps
 
-The views carry no OCV derate, so the model is optimistic at the inputs and at the output hold of ``ev_valid``. The top-check's flat session reads -40.3 ps at ``scan_out[4]`` at SS, where sign-off reads +111 ps for the same path in ``func``; the cause of that difference was not traced. The integration notes give the margins that a top must keep.
+The views carry no OCV derate, so the model is optimistic at the inputs and at the output hold of ``ev_valid``. The top-check's flat session reads -40.3 ps at ``scan_out[4]`` at SS, where sign-off reads +111.0 ps for the same path in ``func``. The two figures count from different references. Sign-off sets the output budget of 375.2 ps and 28 ps of uncertainty against the arrival at the reference register ``u_map_ctrl.count_evicted[29]`` (572.9 ps at SS with derates), which gives a required time of 1,107.7 ps, while the top-check sets a zero output delay against the clock edge at the port, with no uncertainty and no driving cell on ``clk``. A ``report_checks`` to ``scan_out[4]`` on sign-off's SS database and parasitics under ``constraints/func.sdc`` reproduced the +111.0 ps and its required time. The data arrival is 996.8 ps there, 18.5 ps later than in the flat session; 9.5 ps of that is the driving cell on ``clk``, and the rest (the input slew it gives, and the views' own SPEF) was not split up. The integration notes give the margins that a top must keep.
 
 Not run or not checked
 ----------------------
