@@ -29,7 +29,7 @@ falcon_sfe_recovery,hold_slack_ns,0.001437
 falcon_sfe_recovery,max_delays_ns,23.001
 falcon_sfe_recovery,period_ns,0.938
 falcon_sfe_recovery,power_mw,78.6903
-falcon_sfe_recovery,setup_slack_ns,0.007707
+falcon_sfe_recovery,setup_slack_ns,0.008266
 falcon_sfe_recovery,synth_cells,57406
 falcon_sfe_recovery,timed_endpoints,46872
 falcon_sfe_recovery,wire_length_um,487130
