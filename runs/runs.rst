@@ -176,3 +176,23 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - 0; both levels pass every check but record, then re-recorded
      - 9,742 placed
      - r13_final.rst
+   * - r14
+     - 9f3f5cd (flow 1cdf582, clean checkout)
+     - detailed routing, killed by the kernel for want of memory while r15 routed beside it
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - 
+     - r15_final.rst
+   * - r15
+     - 9f3f5cd (flow 02e49a3, clean checkout, one ``make signoff``)
+     - GDS, ECO, Vt recovery, sign-off of both levels, views; release 1.0
+     - +8.1 (+2.8 before the ECO; recovered +8.3)
+     - 0
+     - +1.4 FF (-11.0 before the ECO)
+     - 0
+     - 0; both levels pass every check, record and release included
+     - 9,742 placed
+     - r15_final.rst

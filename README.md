@@ -2,23 +2,21 @@
 
 Falcon-SFE is the surfel map fusion engine of a lidar SLAM SoC. It takes map-frame points on a 112-bit valid/ready stream, hashes each to one of 512 buckets in two banks, tests the bucket's four ways in parallel, fuses the point into the nearest matching surfel or writes it as a new one, and sends displaced surfels on a 128-bit eviction stream. It is one flat ASAP7 block, `falcon_sfe`, at 938 ps (1.066 GHz) with eight 256x128 SRAMs, built with OpenROAD-flow-scripts and the project's own hooks.
 
-![Routed layout after Vt recovery, run r13](runs/r13_final.png)
+![Routed layout after Vt recovery, run r15](runs/r15_final.png)
 
-Routed and filled layout of run r13 after Vt recovery, the database that is handed off: SRAM pairs in purple with their channels between them, the centre column in the middle and the ring column on the west edge.
+Routed and filled layout of run r15 after Vt recovery, the database that is handed off: SRAM pairs in purple with their channels between them, the centre column in the middle and the ring column on the west edge.
 
 ## Status
 
-Both sign-off levels pass. On the databases of run r13, `signoff run --release` gave SIGNOFF PASS for `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), with `runs/signoff.csv` at commit 6b4dd85, and the project's own checks pass. Release 1.0 is not declared, because the release asks for one uninterrupted `make signoff` from a clean checkout, and r13 was finished in its checkout after three fixes, as below. The margins that remain thin and the one requirement still missed are listed under "What is closed and what is open".
+Release 1.0 is the design at commit 02e49a3. Run r15 started from a clean checkout of that commit with `build/` linked to a new, empty folder, and one `make signoff NUM_CORES=12` built synthesis, floorplan, placement, the clock tree, global and detailed routing, the ECO, the GDS and the Vt recovery from the committed files in 146 minutes, without a stop. It gave SIGNOFF PASS for `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), and the project's own checks passed. `signoff run --record` then wrote `runs/signoff.csv` from those databases (commit 2f53262), and `signoff run --release` passed both levels against it. Commits after 02e49a3 change only `runs/`, `doc/` and this README. The margins that remain thin are listed under "What is closed and what is open".
 
 ## Targets and results
 
-Run r13 started from a clean checkout of commit a3bdeb3 with `build/` linked to a new, empty folder, and `make signoff NUM_CORES=12` built synthesis, placement, the clock tree, global and detailed routing, the ECO and the GDS from the committed files. That closed database missed hold at FF by 3.0 ps in the flow's final report, and the Vt recovery refused its result (setup at SS 0.3 ps under the closed figure). The fixes (commits 9a8e2da, 6172601 and 803ddec) were pulled into the same checkout and `make signoff` was run again. It rebuilt from the ECO stage on, because only the ECO and recovery scripts had changed, and ran both sign-off levels and the project's own checks. Placement, tree and routing therefore come from the clean run, and the ECO, recovery and GDS from commit 803ddec.
-
-In that run both `falcon_sfe` and `falcon_sfe_recovery` failed only the `record` check, since `runs/signoff.csv` still held the figures of r7, and every other check passed. `signoff run --record` then re-recorded both levels from the same databases (SIGNOFF PASS for both), and `signoff run --release` passed both against the new record (`runs/r13_final.rst` has the verdicts). Figures below come from the sign-off runs of r13; `runs/runs.rst` lists every run.
+Figures below come from the sign-off runs of r15 (`runs/r15_final.rst`); `runs/runs.rst` lists every run.
 
 | Target | Limit | Closed database | Recovered database | Met |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 938 ps, 28 ps uncertainty (func) | >= 0 | +8.1 ps | +7.7 ps | yes |
+| Setup at SS, 5% OCV, 938 ps, 28 ps uncertainty (func) | >= 0 | +8.1 ps | +8.3 ps | yes |
 | Setup in shift at SS, 10 ns | >= 0 | +572 ps | +472 ps | yes |
 | Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +18.4, +12.0, +1.4 ps | the same | yes |
 | Clock-pin slew at TT | <= 60 ps | 33.8 ps | 33.8 ps | yes |
@@ -33,7 +31,7 @@ In that run both `falcon_sfe` and `falcon_sfe_recovery` failed only the `record`
 | Vt mix by count | SLVT <= 35%, RVT >= 30% | RVT 87.9%, LVT 5.9%, SLVT 6.3% | RVT 95.8%, LVT 1.7%, SLVT 2.6% | yes |
 | Leakage at TT on the workload | <= 1.075 mW (recovered) | 1.091 mW | 1.062 mW | yes |
 | Power on the workload at TT | | 78.8 mW | 78.7 mW | |
-| Cells | about 52,000 (estimate) | 62,856 placed: 56,201 logic, 2,917 repair, 1,797 clock and 1,941 hold buffers | the same cells, 5,375 in a slower flavor | over |
+| Cells | about 52,000 (estimate) | 62,856 placed: 56,201 logic, 2,917 repair, 1,797 clock and 1,941 hold buffers | the same cells, 5,365 in a slower flavor | over |
 | Routing, DRC, LVS | clean, M2-M7 signals | pass | pass | yes |
 | Bench, coverage, mutants | `signoff` bars | pass; 100% lines and branches, 30 of 30 mutants (19 of 20 control) | the same | yes |
 | Structure, crossings, frozen | `signoff` bars | pass | pass; 0 changes to ports, pins, outline, placement, clock tree, logic and wires | yes |
@@ -42,7 +40,7 @@ The SRAM has a typical Liberty view only, so the leakage, power and IR figures r
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f3f5cd, whose one change after the first routed run wrote the constant bits of the candidate's carry-save pairs as constants, after sign-off's `rtl` check found `s6_eligible` differing in all four ways (`runs/r6_final.rst`). Later RTL changes need a reason from a report, a review finding or a failing test; none was made since. Measured on run r13:
+The RTL is frozen at commit 9f3f5cd, whose one change after the first routed run wrote the constant bits of the candidate's carry-save pairs as constants, after sign-off's `rtl` check found `s6_eligible` differing in all four ways (`runs/r6_final.rst`). Later RTL changes need a reason from a report, a review finding or a failing test; none was made since. Measured on run r15:
 
 | Figure | Value |
 |---|---|
@@ -60,14 +58,14 @@ The outline goal follows from these: the core is as tall as the SRAM in whole ro
 Closed:
 - the specification, interface, integration notes and review table (`doc/`), the reference model (`model/`), the full-size RTL (`rtl/`) and the self-checking bench (`tb/`), which kills 30 of 30 sampled mutants; the one known survivor is argued unobservable in the specification;
 - constraints for `func` and `shift`, and the flow from RTL to GDS with its own floorplan, grid, scan insertion, clock trunk and tree, split of spread nets after global routing (`flow/spread_nets.tcl`), ECO stage for setup and hold by flavor swaps (`flow/eco.tcl`) and Vt recovery stage (`flow/recovery.tcl`, a level of its own in `signoff/falcon_sfe_recovery.toml`);
-- the clock and hold work of `runs/r8_tree.rst` and the slew and setup work of `runs/r11_trials.rst`, with the results of r13 in `runs/r13_final.rst`;
-- the hand-off views of the recovered r13 database (`make views`) and their comparison as a top reads them (`make top-check`), recorded in `doc/integration.rst`;
+- the clock and hold work of `runs/r8_tree.rst` and the slew and setup work of `runs/r11_trials.rst`, the recovery's no-loss guard of `runs/r15_final.rst`, and the clean run r15 in the same record;
+- the hand-off views of the recovered r15 database (`make views`) and their comparison as a top reads them (`make top-check`), recorded in `doc/integration.rst`;
 - the project's own checks: scan shift through all eight chains on both databases, the four-state reset check in Icarus, the Vt mix and TT leakage, the proof of the constant carry-save bits and the connectivity check after the tree stage, each seen to fail once on a bad input. CI runs coverage and the proof as well.
 
 Open:
-- release 1.0: r13 is not one `make signoff` from a clean checkout, since its ECO, recovery and GDS were rebuilt in the same checkout after three fixes, as described above; one uninterrupted run at the current commit is still to be made;
 - the margins are thin: hold at FF is +1.4 ps (on a path whose capture group arrives 83 ps after its launch group at FF), the worst slew is 319.6 ps against 320, and port skew is 44.4 ps against 46.9;
-- the Vt recovery lowers setup WNS at SS by 0.4 ps (+8.1 to +7.7 ps) on a path with no swapped cell, where the requirement asks for no loss; the stage accepts up to 0.5 ps and reports it. Its guard times `func` only, and shift setup fell from +572 to +472 ps (still passing);
+- the recovery's guard times `func` at SS and FF, the flow's corners. Setup at TT fell by 0.4 ps (+160.1 to +159.7 ps) and `shift` setup at SS by 100 ps (+572 to +472 ps), both far inside their limits;
+- sign-off's `drc` ran its deck on 81 of the die's 405 windows, as it draws them, so the other windows were not checked;
 - the Liberty views carry no OCV derates (see the integration notes);
 - the outer channels of ways 0 and 3 hold almost no logic (`runs/r7_analysis.rst`), and narrowing them has not been tried.
 
@@ -85,4 +83,4 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts at 
     make bench       # the bench alone under signoff
     make cases       # regenerate tests/cases from the reference model
 
-`build/` holds every result and is not committed. Placement and routing repeat exactly only at a fixed thread count; the recorded run r13 used `make signoff NUM_CORES=12`, about 100 minutes to the first GDS, and 47 minutes from the ECO through the recovery, both sign-off levels and the own checks, on 15 cores.
+`build/` holds every result and is not committed. Placement and routing repeat exactly only at a fixed thread count; the recorded run r15 used `make signoff NUM_CORES=12` and took 146 minutes on 15 cores. Detailed routing needs about 30 GB, so two runs of the flow must not route at the same time on a 48 GB machine.
