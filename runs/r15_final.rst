@@ -38,7 +38,7 @@ The recovered setup slack rose from r13's +7.7 to +8.3 ps, within the record's t
 Vt recovery without setup loss
 ------------------------------
 
-On r13 the recovery lowered setup WNS at SS from +8.1 to +7.7 ps on a path with no swapped cell. A ``report_checks`` of that path on both sign-off databases of r13 showed every arc delay unchanged within 0.1 ps, and two output slews higher:
+On r13 the recovery lowered setup WNS at SS from +8.1 to +7.7 ps on a path with no swapped cell. A ``report_checks`` of that path on both sign-off databases of r13 showed the same cells, arc delays within 0.5 ps of each other, and two output slews higher while the path's own input slews stayed:
 
 .. code-block:: text
 
@@ -48,7 +48,7 @@ On r13 the recovery lowered setup WNS at SS from +8.1 to +7.7 ps on a path with 
    library setup time     34.14 ps             34.39 ps
    slack                  8.11 ps              7.71 ps
 
-The timer gives an output the worst slew over all its input arcs. Swapped cells that drive the other inputs of these two cells made those inputs slower, which raised the output slew on the path's own arc, the next cell's delay and the capturing flop's setup time. The guard read the swapped cell's own pins, its loads and its drivers, but not the outputs of the cells it drives, and the undo step took only cells on the path.
+The timer gives an output the worst slew over all its input arcs, so the rise came through another input of each cell, whose driver had been swapped to a slower flavor. It raised the next cell's delay and the capturing flop's setup time. The drivers of those inputs were not identified one by one. The guard read the swapped cell's own pins, its loads and its drivers, but not the outputs of the cells it drives, and the undo step took only cells on the path.
 
 Commit 185a317 adds the outputs of the driven cells to the watched pins, adds the drivers of the other inputs of a short path's cells to the undo step, and drops the 0.5 ps tolerance, so the stage fails on any loss of setup WNS at SS. On r13's closed database the changed stage kept setup at +8.3 ps with 5,365 swaps; r15 repeated that figure, and sign-off read +8.3 ps.
 
@@ -174,7 +174,7 @@ The recovery swapped 5,365 cells in place (3,046 LVT to RVT, 1,922 SLVT to RVT, 
      - 78.85 mW
      - 78.69 mW
 
-The guard times ``func`` at the flow's two corners, SS and FF. Setup at TT therefore fell by 0.4 ps (+160.1 to +159.7 ps) and ``shift`` setup at SS by 100 ps, both far from their limits. Slew, load, clock and port figures are equal on both databases.
+The guard times ``func`` at the flow's two corners, SS and FF, and lets a path give up slack down to 20 ps. Setup at TT therefore fell by 0.4 ps (+160.1 to +159.7 ps, on the path from ``ev_ready`` to ``u_evict_fifo.head[3]``), and ``shift`` setup at SS by 100 ps, on the path from ``rst_n`` to ``ev_valid`` (+572.0 to +472.0 ps). Both stay far from their limits, but the requirement that no sign-off figure be worse after recovery is not met for these two. Slew, load, clock and port figures are equal on both databases.
 
 Views
 -----

@@ -8,7 +8,7 @@ Routed and filled layout of run r15 after Vt recovery, the database that is hand
 
 ## Status
 
-Release 1.0 is the design at commit 02e49a3. Run r15 started from a clean checkout of that commit with `build/` linked to a new, empty folder, and one `make signoff NUM_CORES=12` built synthesis, floorplan, placement, the clock tree, global and detailed routing, the ECO, the GDS and the Vt recovery from the committed files in 146 minutes, without a stop. It gave SIGNOFF PASS for `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), and the project's own checks passed. `signoff run --record` then wrote `runs/signoff.csv` from those databases (commit 2f53262), and `signoff run --release` passed both levels against it. Commits after 02e49a3 change only `runs/`, `doc/` and this README. The margins that remain thin are listed under "What is closed and what is open".
+Release 1.0 is the design at commit 02e49a3. Run r15 started from a clean checkout of that commit with `build/` linked to a new, empty folder, and one `make signoff NUM_CORES=12` built synthesis, floorplan, placement, the clock tree, global and detailed routing, the ECO, the GDS and the Vt recovery from the committed files in 146 minutes, without a stop. It gave SIGNOFF PASS for `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), and the project's own checks passed. `signoff run --record` then wrote `runs/signoff.csv` from those databases (commit 2f53262), and `signoff run --release` passed both levels against it. Commits after 02e49a3 change only `runs/`, `doc/` and this README. The margins that remain thin, and the two figures that the Vt recovery lowers against its requirement, are listed under "What is closed and what is open".
 
 ## Targets and results
 
@@ -58,13 +58,13 @@ The outline goal follows from these: the core is as tall as the SRAM in whole ro
 Closed:
 - the specification, interface, integration notes and review table (`doc/`), the reference model (`model/`), the full-size RTL (`rtl/`) and the self-checking bench (`tb/`), which kills 30 of 30 sampled mutants; the one known survivor is argued unobservable in the specification;
 - constraints for `func` and `shift`, and the flow from RTL to GDS with its own floorplan, grid, scan insertion, clock trunk and tree, split of spread nets after global routing (`flow/spread_nets.tcl`), ECO stage for setup and hold by flavor swaps (`flow/eco.tcl`) and Vt recovery stage (`flow/recovery.tcl`, a level of its own in `signoff/falcon_sfe_recovery.toml`);
-- the clock and hold work of `runs/r8_tree.rst` and the slew and setup work of `runs/r11_trials.rst`, the recovery's no-loss guard of `runs/r15_final.rst`, and the clean run r15 in the same record;
+- the clock and hold work of `runs/r8_tree.rst`, the slew and setup work of `runs/r11_trials.rst` and the recovery's guard against setup loss in `func` at SS, with the clean run r15 (`runs/r15_final.rst`);
 - the hand-off views of the recovered r15 database (`make views`) and their comparison as a top reads them (`make top-check`), recorded in `doc/integration.rst`;
 - the project's own checks: scan shift through all eight chains on both databases, the four-state reset check in Icarus, the Vt mix and TT leakage, the proof of the constant carry-save bits and the connectivity check after the tree stage, each seen to fail once on a bad input. CI runs coverage and the proof as well.
 
 Open:
 - the margins are thin: hold at FF is +1.4 ps (on a path whose capture group arrives 83 ps after its launch group at FF), the worst slew is 319.6 ps against 320, and port skew is 44.4 ps against 46.9;
-- the recovery's guard times `func` at SS and FF, the flow's corners. Setup at TT fell by 0.4 ps (+160.1 to +159.7 ps) and `shift` setup at SS by 100 ps (+572 to +472 ps), both far inside their limits;
+- the recovery must leave every sign-off figure no worse than on the closed database, and two are worse: setup at TT in `func` fell by 0.4 ps (+160.1 to +159.7 ps) and setup at SS in `shift` by 100 ps (+572 to +472 ps, on the path from `rst_n` to `ev_valid`). Both are far inside their limits. The guard times only `func` at SS and FF, the flow's corners, and lets a path give up slack down to 20 ps, so a path that limits another mode or corner can lose time. Holding those figures needs a check of `shift` and of TT in sessions of their own after the swaps, with the same undo step, and one more clean run;
 - sign-off's `drc` ran its deck on 81 of the die's 405 windows, as it draws them, so the other windows were not checked;
 - the Liberty views carry no OCV derates (see the integration notes);
 - the outer channels of ways 0 and 3 hold almost no logic (`runs/r7_analysis.rst`), and narrowing them has not been tried.
