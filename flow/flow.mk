@@ -65,7 +65,7 @@ $(FLOW_STAMPS)/eco.sha1: FORCE
 $(FLOW_STAMPS)/final.sha1: FORCE
 	$(call content_stamp,$(FINAL_FILES),FINISH,)
 $(FLOW_STAMPS)/recovery.sha1: FORCE
-	$(call content_stamp,flow/recovery.tcl $(FINAL_FILES),RECOVERY FINISH,)
+	$(call content_stamp,flow/recovery.tcl flow/recovery_paths.tcl flow/recovery_modes.tcl $(wildcard constraints/*.sdc) $(FINAL_FILES),RECOVERY FINISH,)
 $(FLOW_STAMPS)/image.sha1: FORCE
 	$(call content_stamp,flow/layout_image.py,,)
 
@@ -158,12 +158,37 @@ $(FINAL_GDS): $(FINAL_ODB)
 # off. The swapped database goes through the final report and the GDS writer
 # again as the flavor's filled database.
 RECOVERY = $(ORFS) FLOW_VARIANT=recovery
+RECOVERY_REPORTS = $(FLOW_WORK)/reports/asap7/falcon_sfe/recovery
+
+# The swap guard times func at SS and FF, the flow's corners. Each other mode
+# and corner of sign-off is then timed in a session of its own, and swaps on
+# its paths that fall short of the closed database are undone, until a whole
+# pass undoes none. func at SS and FF is timed again last.
+RECOVERY_CHECKS = func:TT shift:SS shift:TT shift:FF func:SS func:FF
 
 $(RECOVERY_RESULTS)/6_1_fill.odb: $(FINAL_ODB) $(FLOW_STAMPS)/recovery.sha1
 	rm -rf $(RECOVERY_RESULTS)
 	mkdir -p $(RECOVERY_RESULTS)
 	$(RECOVERY) run RUN_SCRIPT=$(CURDIR)/flow/recovery.tcl RUN_LOG_NAME_STEM=6_0_recovery > /dev/null
 	test -f $@ || { tail -30 $(RECOVERY_LOGS)/6_0_recovery.log; exit 1; }
+	rm -f $(RECOVERY_REPORTS)/6_0_recovery_modes.txt
+	for check in $(RECOVERY_CHECKS); do \
+		SFE_STEP=measure SFE_MODE=$${check%%:*} SFE_CORNER=$${check##*:} SFE_ODB=$(FINAL_ODB) \
+		SFE_SPEF=$(FLOW_RESULTS)/6_final.spef SFE_FIGURES=$(RECOVERY_RESULTS)/closed_figures.txt \
+			$(OPENROAD_TCL) flow/recovery_modes.tcl > $(RECOVERY_LOGS)/6_0_measure_$${check%%:*}_$${check##*:}.log 2>&1 \
+			|| { tail -20 $(RECOVERY_LOGS)/6_0_measure_$${check%%:*}_$${check##*:}.log; rm -f $@; exit 1; }; \
+	done
+	for pass in 1 2 3; do \
+		before=$$(sha1sum < $(RECOVERY_RESULTS)/6_0_recovery_swaps.txt); \
+		for check in $(RECOVERY_CHECKS); do \
+			SFE_STEP=repair SFE_MODE=$${check%%:*} SFE_CORNER=$${check##*:} SFE_ODB=$@ \
+			SFE_SPEF=$(FLOW_RESULTS)/6_final.spef SFE_FIGURES=$(RECOVERY_RESULTS)/closed_figures.txt \
+			SFE_SWAPS=$(RECOVERY_RESULTS)/6_0_recovery_swaps.txt SFE_REPORT=$(RECOVERY_REPORTS)/6_0_recovery_modes.txt \
+				$(OPENROAD_TCL) flow/recovery_modes.tcl > $(RECOVERY_LOGS)/6_0_modes_$${check%%:*}_$${check##*:}.log 2>&1 \
+				|| { tail -5 $(RECOVERY_REPORTS)/6_0_recovery_modes.txt; rm -f $@; exit 1; }; \
+		done; \
+		test "$$before" != "$$(sha1sum < $(RECOVERY_RESULTS)/6_0_recovery_swaps.txt)" || break; \
+	done
 
 $(RECOVERY_ODB): $(RECOVERY_RESULTS)/6_1_fill.odb
 	$(RECOVERY) do-6_report

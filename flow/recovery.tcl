@@ -275,26 +275,7 @@ sta::delays_invalid
 # their cells, are undone until the full update holds the closed figures.
 # Paths are gone once the timer runs again, so each search is read into the
 # names of the cells at once.
-proc sfe_path_names {path_ends} {
-  set names {}
-  foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} continue
-      set inst [$iterm getInst]
-      lappend names [$inst getName]
-      foreach input [$inst getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-        foreach driver [[$input getNet] getITerms] {
-          if {[$driver isOutputSignal]} {
-            lappend names [[$driver getInst] getName]
-          }
-        }
-      }
-    }
-  }
-  return $names
-}
+source [file join [file dirname [info script]] recovery_paths.tcl]
 
 for {set round 1} {$round <= 5} {incr round} {
   set names {}
