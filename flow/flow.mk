@@ -65,7 +65,7 @@ $(FLOW_STAMPS)/eco.sha1: FORCE
 $(FLOW_STAMPS)/final.sha1: FORCE
 	$(call content_stamp,$(FINAL_FILES),FINISH,)
 $(FLOW_STAMPS)/recovery.sha1: FORCE
-	$(call content_stamp,flow/recovery.tcl flow/recovery_paths.tcl flow/recovery_modes.tcl $(wildcard constraints/*.sdc) $(FINAL_FILES),RECOVERY FINISH,)
+	$(call content_stamp,flow/recovery.tcl flow/recovery_paths.tcl flow/recovery_modes.tcl flow/mode_session.tcl $(wildcard constraints/*.sdc) $(FINAL_FILES),RECOVERY FINISH,)
 $(FLOW_STAMPS)/image.sha1: FORCE
 	$(call content_stamp,flow/layout_image.py,,)
 

@@ -1,23 +1,6 @@
 set step $::env(SFE_STEP)
-set mode $::env(SFE_MODE)
-set corner $::env(SFE_CORNER)
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 source [file join [file dirname [info script]] recovery_paths.tcl]
-
-# LIBRARIES AND DESIGN
-# One mode and one corner in a session, as sign-off times them.
-foreach vt {RVT LVT SLVT} {
-  foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-      SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $nldm/asap7sc7p5t_$file
-  }
-}
-read_liberty $nldm/fakeram_256x128.lib
-read_db $::env(SFE_ODB)
-read_spef $::env(SFE_SPEF)
-set ::clock_tree_built 1
-source constraints/$mode.sdc
+source [file join [file dirname [info script]] mode_session.tcl]
 
 proc sfe_figures {} {
   list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]

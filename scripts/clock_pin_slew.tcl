@@ -1,25 +1,7 @@
 # Worst clock-pin slew of the registers and SRAMs, for the run records.
 # Usage: openroad -exit scripts/clock_pin_slew.tcl with SFE_ODB, SFE_SPEF,
 # SFE_CORNER (SS, TT or FF) and SFE_MODE (func or shift) in the environment.
-set corner $::env(SFE_CORNER)
-set mode $::env(SFE_MODE)
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-# LIBRARIES
-foreach vt {RVT LVT SLVT} {
-  foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-      SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $nldm/asap7sc7p5t_$file
-  }
-}
-read_liberty $nldm/fakeram_256x128.lib
-
-# DESIGN
-read_db $::env(SFE_ODB)
-read_spef $::env(SFE_SPEF)
-set ::clock_tree_built 1
-source constraints/$mode.sdc
+source flow/mode_session.tcl
 
 # CLOCK PINS
 set pins {}
