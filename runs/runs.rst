@@ -196,3 +196,13 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - 0; both levels pass every check, record and release included
      - 9,742 placed
      - r15_final.rst
+   * - r16
+     - 9f3f5cd (flow 4c9e61c, recovery stage only, on a copy of r15's build)
+     - Vt recovery with every mode and corner held, sign-off of ``falcon_sfe_recovery``
+     - +8.1 closed; recovered +8.3
+     - 0
+     - +1.4 FF
+     - 0
+     - 0; the recovery level passes every check, record included
+     - 9,742 placed
+     - r16_recovery.rst

@@ -8,7 +8,9 @@ Routed and filled layout of run r15 after Vt recovery, the database that is hand
 
 ## Status
 
-Release 1.0 is the design at commit 02e49a3. Run r15 started from a clean checkout of that commit with `build/` linked to a new, empty folder, and one `make signoff NUM_CORES=12` built synthesis, floorplan, placement, the clock tree, global and detailed routing, the ECO, the GDS and the Vt recovery from the committed files in 146 minutes, without a stop. It gave SIGNOFF PASS for `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), and the project's own checks passed. `signoff run --record` then wrote `runs/signoff.csv` from those databases (commit 2f53262), and `signoff run --release` passed both levels against it. Commits after 02e49a3 change only `runs/`, `doc/` and this README. The margins that remain thin, and the two figures that the Vt recovery lowers against its requirement, are listed under "What is closed and what is open".
+Release 1.0 is the design at commit 02e49a3. Run r15 started from a clean checkout of that commit with `build/` linked to a new, empty folder, and one `make signoff NUM_CORES=12` built synthesis, floorplan, placement, the clock tree, global and detailed routing, the ECO, the GDS and the Vt recovery from the committed files in 146 minutes, without a stop. It gave SIGNOFF PASS for `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), and the project's own checks passed. `signoff run --record` then wrote `runs/signoff.csv` from those databases (commit 2f53262), and `signoff run --release` passed both levels against it. Commits after 02e49a3 change `runs/`, `doc/` and this README, and the Vt recovery (4c9e61c, 20c31e3, below). The margins that remain thin, and the two figures that the release's recovery lowers against its requirement, are listed under "What is closed and what is open".
+
+After the release, the recovery stage got a step that times the other modes and corners and undoes the swaps where they lost time. Run r16 ran it on a copy of r15's build: every setup and hold figure of sign-off is then at least the closed database's, and `falcon_sfe_recovery` passed sign-off (`runs/r16_recovery.rst`). That database comes from rebuilding the recovery stage alone, not from a clean `make signoff`, so the hand-off stays the r15 database of release 1.0 until a clean run of the current commit repeats it.
 
 ## Targets and results
 
@@ -64,7 +66,7 @@ Closed:
 
 Open:
 - the margins are thin: hold at FF is +1.4 ps (on a path whose capture group arrives 83 ps after its launch group at FF), the worst slew is 319.6 ps against 320, and port skew is 44.4 ps against 46.9;
-- the recovery must leave every sign-off figure no worse than on the closed database, and two are worse: setup at TT in `func` fell by 0.4 ps (+160.1 to +159.7 ps) and setup at SS in `shift` by 100 ps (+572 to +472 ps, on the path from `rst_n` to `ev_valid`). Both are far inside their limits. The guard times only `func` at SS and FF, the flow's corners, and lets a path give up slack down to 20 ps, so a path that limits another mode or corner can lose time. Holding those figures needs a check of `shift` and of TT in sessions of their own after the swaps, with the same undo step, and one more clean run;
+- the recovery must leave every sign-off figure no worse than on the closed database. In release 1.0 two are worse: setup at TT in `func` fell by 0.4 ps (+160.1 to +159.7 ps) and setup at SS in `shift` by 100 ps (+572 to +472 ps, on the path from `rst_n` to `ev_valid`), both far inside their limits, because the swap guard times only `func` at SS and FF. The step added after the release restores both (run r16, 10 swaps undone), but a clean `make signoff` of the current commit has not been run;
 - sign-off's `drc` ran its deck on 81 of the die's 405 windows, as it draws them, so the other windows were not checked;
 - the Liberty views carry no OCV derates (see the integration notes);
 - the outer channels of ways 0 and 3 hold almost no logic (`runs/r7_analysis.rst`), and narrowing them has not been tried.
@@ -83,4 +85,4 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts at 
     make bench       # the bench alone under signoff
     make cases       # regenerate tests/cases from the reference model
 
-`build/` holds every result and is not committed. Placement and routing repeat exactly only at a fixed thread count; the recorded run r15 used `make signoff NUM_CORES=12` and took 146 minutes on 15 cores. Detailed routing needs about 30 GB, so two runs of the flow must not route at the same time on a 48 GB machine.
+`build/` holds every result and is not committed. Placement and routing repeat exactly only at a fixed thread count; the recorded run r15 used `make signoff NUM_CORES=12` and took 146 minutes on 15 cores; the recovery step added after it takes about 8 minutes more. Detailed routing needs about 30 GB, so two runs of the flow must not route at the same time on a 48 GB machine.
