@@ -3,11 +3,38 @@
 set corner $::env(SFE_CORNER)
 set mode $::env(SFE_MODE)
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The clock gate's CLK to GCLK arcs hold the condition ENA or SE. With SE held
+# at 1 in shift, the timer then passes no rising edge through the gate and
+# leaves every register behind it untimed; the gated registers' shift paths
+# went missing so (run r16: worst shift hold at SS 45.6 ps, where sign-off
+# reads 18.4 on a gated register). Such a library is read from a run-time
+# copy without the condition, which is deleted once read.
+proc sfe_library {path} {
+  if {![string match *SEQ_* $path]} {
+    return $path
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set condition {when : "(ENA) + (!ENA * SE)";}
+  if {[string first $condition $text] < 0} {
+    error "no gate condition found in $path"
+  }
+  set channel [file tempfile copy sfe_seq.lib]
+  puts -nonewline $channel [string map [list $condition {}] $text]
+  close $channel
+  return $copy
+}
 foreach vt {RVT LVT SLVT} {
   foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
       OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
       SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $nldm/asap7sc7p5t_$file
+    set library [sfe_library $nldm/asap7sc7p5t_$file]
+    read_liberty $library
+    if {[string match */sfe_seq* $library]} {
+      file delete $library
+    }
   }
 }
 read_liberty $nldm/fakeram_256x128.lib
