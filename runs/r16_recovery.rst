@@ -75,7 +75,7 @@ Before and after
      - the same
      - the same
 
-Every setup and hold figure of r16 is at least the closed one, and TNS is zero throughout. Of the power figures, clock power is 0.01 uW above the closed database's (7.62407 against 7.62406 mW), as in r15; total power and leakage are lower. The stage's own hold figures in ``shift`` (45.6 ps at SS on the closed database) differ from sign-off's (18.4 ps), and the cause was not traced; sign-off's hold figures are equal on all three databases.
+Every setup and hold figure of r16 is at least the closed one, and TNS is zero throughout. Of the power figures, clock power is 0.01 uW above the closed database's (7.62407 against 7.62406 mW), as in r15; total power and leakage are lower. The stage's own hold figures in ``shift`` (45.6 ps at SS on the closed database) differ from sign-off's (18.4 ps); sign-off's hold figures are equal on all three databases. Traced after this run: the clock gate's CLK to GCLK arcs carry the condition ENA or SE, and with ``scan_en`` held at 1 the timer passes no rising edge through them, so the stage's ``shift`` sessions left every register behind a gate untimed. Read without that condition (commit 9fa64ca), the stage's session gives 18.4 ps at SS in ``shift`` on the same closed database, on sign-off's worst path (``u_snapshot_cdc.dst_data[65]``).
 
 The step's check was seen to fail once: given a closed setup figure of 9999 ps for ``func`` at TT, it undid 62 swaps over four rounds and stopped with ``FAIL func at TT stays short of the closed figures`` and exit status 1.
 
