@@ -25,14 +25,14 @@ Falcon-SFE is handed to the SoC top as one hard block, ``falcon_sfe``, with thes
 
 ``make views`` needs a routed database and its GDS beside it. It reads the Vt-recovered database of ``make recovery`` (``build/flow/results/asap7/falcon_sfe/recovery/6_final.odb``), which is the one handed off and has its own sign-off level, ``signoff/falcon_sfe_recovery.toml``, unless ``CHECK_ODB`` names another. ``make top-check`` then reads the LEF and Liberty of each corner as a top would, under a wrapper that passes every port straight through, and compares the slack of each port and the clock insertion with the flat database on the views' own SPEF.
 
-The Liberty views are written without the OCV derates. On the recovered database of r15, ``make top-check`` found the output setup arcs within 19 ps of the flat block (0.8 ps on average) at SS and FF. The setup and hold arcs of the inputs are timing checks and take no derate, so they are optimistic against the flat block by 30 ps on average and 38 ps at worst at SS (17 and 22 ps at FF). The hold arcs of the outputs are optimistic by up to 140 ps at SS on ``ev_valid`` (88 ps at FF). Until the views carry their derates, the top keeps that margin on the block's input budgets and ``ev_valid``, or times the block flat with its SPEF.
+The Liberty views are written without the OCV derates. On the recovered database of r17, ``make top-check`` found the output setup arcs within 19 ps of the flat block (0.8 ps on average) at SS and FF. The setup and hold arcs of the inputs are timing checks and take no derate, so they are optimistic against the flat block by 30 ps on average and 38 ps at worst at SS (17 and 22 ps at FF). The hold arcs of the outputs are optimistic by up to 127 ps at SS on ``ev_valid`` (84 ps at FF). Until the views carry their derates, the top keeps that margin on the block's input budgets and ``ev_valid``, or times the block flat with its SPEF.
 
 Placement at the top
 --------------------
 
 The block is a strip about 5 to 1 with its long edges against the front end (north) and the spill path (south). The point interface and ``clk`` sit at the centre of the north edge, the eviction interface at the centre of the south edge, and the ring, its clock and reset and the scan ports on the west edge. Signals use M2 to M7 and the supply M8 and M9, so the top may route over the block only on M8 and M9, between the block's own straps.
 
-The die is 442.53 x 88.56 um. Pin positions are centres along the edge from the die's lower left corner, measured on the recovered database of r13. The LEF of r15 has the same pins, and the Vt recovery moves no pin.
+The die is 442.53 x 88.56 um. Pin positions are centres along the edge from the die's lower left corner, measured on the recovered database of r13. The LEFs of r15 and r17 have the same pins, and the Vt recovery moves no pin.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Clocks
      - 123
      - 80 to 126
 
-The mean arrivals come from the sign-off runs of r13 and r15, which agree, and include the BUFx2 driver that the SDC puts on the clock ports. The Liberty spans come from the views of the recovered r15 database, written without a driver, and equal r13's. There the flat mean at ``clk`` is 520 ps at SS and 315 ps at FF. The span's earliest pins are the SRAMs' clock pins, which the trunk feeds ahead of the registers, so the midpoint of the span lies 53 ps (SS) and 26 ps (FF) below the registers' mean, and the top must balance to the mean in the table, not to the midpoint. The top reads the insertion from the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which count only on a propagated clock.
+The mean arrivals come from the sign-off runs of r13, r15 and r17, which agree, and include the BUFx2 driver that the SDC puts on the clock ports. The Liberty spans come from the views of the recovered r17 database, written without a driver, and equal r13's and r15's. There the flat mean at ``clk`` is 520 ps at SS and 315 ps at FF. The span's earliest pins are the SRAMs' clock pins, which the trunk feeds ahead of the registers, so the midpoint of the span lies 53 ps (SS) and 26 ps (FF) below the registers' mean, and the top must balance to the mean in the table, not to the midpoint. The top reads the insertion from the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which count only on a propagated clock.
 
 Resets
 ------
@@ -144,7 +144,7 @@ Power
 
 The supply enters from bumps above the block onto the M9 straps, which are the block's ``VDD`` and ``VSS`` pins (2 um wide at a 6.25 um pitch). The drop analysis assumes each rail's bumps 50 um apart along and across the block, with the VDD and VSS bumps offset by 25 um along the block. Each bump is a 16 um pad, and its current enters the M9 straps of its rail that lie under the pad. The drop limit of 2% of the supply belongs to the block alone. A top that adds its own drop above the bumps must share the rail's budget with the block.
 
-The block used 1.06% on ``VDD`` (7.44 mV, worst at an SRAM of way 3) and 0.85% on ``VSS`` (5.94 mV) at TT on the workload (r13 and r15, closed database). The Vt-recovered databases gave the same worst drop.
+The block used 1.06% on ``VDD`` (7.44 mV, worst at an SRAM of way 3) and 0.85% on ``VSS`` (5.94 mV) at TT on the workload (r13, r15 and r17, closed database). The Vt-recovered databases gave the same worst drop.
 
 Scan
 ----
@@ -194,4 +194,4 @@ The ``fakeram_256x128`` has a typical Liberty view only, which every corner read
 
 - the SRAM arcs in every corner's timing, which carry a 10% derate in place of corner data, and so the SRAM read stage at SS and the SRAM input hold at FF;
 - the SRAMs' share of the block's Liberty views at SS and FF;
-- the SRAMs' leakage (1.03 mW of the block's 1.06 mW at TT on the recovered r15 database, and the same figure at SS, where the cells add 0.24 mW) and their 4 mW each while accessed, on which the drop analysis rests.
+- the SRAMs' leakage (1.03 mW of the block's 1.06 mW at TT on the recovered r17 database, and the same figure at SS, where the cells add 0.24 mW) and their 4 mW each while accessed, on which the drop analysis rests.

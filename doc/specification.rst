@@ -192,7 +192,7 @@ Budgets
      - 938 ps less 470 ps output delay and 28 ps uncertainty, from a register beside the pin
    * - Cells
      - 52,000 placed at ``WAYS`` = 4, the planning estimate
-     - runs r13 and r15 measured 57,406 synthesized cells and 62,856 placed: 56,201 logic cells (clock gate clones included), 2,917 repair buffers (31 of them splitting spread nets after global routing), 1,797 clock buffers and 1,941 hold buffers (3.1%), besides 5,157 taps
+     - runs r13, r15 and r17 measured 57,406 synthesized cells and 62,856 placed: 56,201 logic cells (clock gate clones included), 2,917 repair buffers (31 of them splitting spread nets after global routing), 1,797 clock buffers and 1,941 hold buffers (3.1%), besides 5,157 taps
    * - Vt
      - SLVT at most 35%, RVT at least 30% of cells by count
      - RVT first, then a recovery after routing that swaps LVT and SLVT cells to a slower flavor in place wherever every path through them, through the drivers of their inputs and through the cells they drive keeps 20 ps of setup at SS and 10 ps of hold at FF, or what the closed database had where that was less (``make recovery``). The cells they drive are watched because the timer gives an output the worst slew over all its inputs, so a slower side input also slows the path through another input. The guard times ``func`` at SS and FF only, so after the swaps each other mode and corner of sign-off (``func`` at TT, ``shift`` at SS, TT and FF) is timed in a session of its own, and swaps on its paths that fall below the closed database's setup or hold figures are undone until a whole pass undoes none. Those sessions read the clock gate's library without the condition on its clock arcs, since with ``scan_en`` held at 1 the timer passes no edge through the conditioned arcs and would leave the gated registers untimed in ``shift``. The 20 ps is 2% of the period, the tolerance of the sign-off record, and hold can fall only through the swapped cells' pin capacitance

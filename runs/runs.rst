@@ -188,7 +188,7 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - r15_final.rst
    * - r15
      - 9f3f5cd (flow 02e49a3, clean checkout, one ``make signoff``)
-     - GDS, ECO, Vt recovery, sign-off of both levels, views; release 1.0
+     - GDS, ECO, Vt recovery, sign-off of both levels, views; first release, whose recovery lowered two sign-off figures (superseded by r17)
      - +8.1 (+2.8 before the ECO; recovered +8.3)
      - 0
      - +1.4 FF (-11.0 before the ECO)
@@ -206,3 +206,13 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - 0; the recovery level passes every check, record included
      - 9,742 placed
      - r16_recovery.rst
+   * - r17
+     - 9f3f5cd (flow 9fa64ca, clean checkout, one ``make signoff``)
+     - GDS, ECO, Vt recovery holding every mode and corner, sign-off of both levels, views; release 1.0
+     - +8.1 (+2.8 before the ECO; recovered +8.3)
+     - 0
+     - +1.4 FF (-11.0 before the ECO)
+     - 0
+     - 0; both levels pass every check, release included
+     - 9,742 placed
+     - r17_final.rst
