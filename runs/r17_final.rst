@@ -74,7 +74,7 @@ Every figure in sign-off's ``report.json`` of the two levels was compared. Those
      - 78.848 mW (7.62406 mW)
      - 78.690 mW (7.62407 mW)
 
-Hold at SS, TT and FF in both modes (+18.4, +12.0 and +1.4 ps), slew, load, fanout, clock and port figures are equal on both databases. Every setup and hold figure of the recovered database is at least the closed one, and TNS is zero throughout. The one figure that rose is clock power, by 0.01 uW, as in r15 and r16; its cause was not traced, and it carries no limit.
+Hold at SS, TT and FF in both modes (+18.4, +12.0 and +1.4 ps), slew, load, fanout, clock and port figures are equal on both databases. Every setup and hold figure of the recovered database is at least the closed one, and TNS is zero throughout. The one figure that rose is clock power, by 0.01 uW, as in r15 and r16; it carries no limit. No swapped cell has a clock pin, but 25 swapped cells drive a clock gate's enable (an odb query on the recovered database), and a slower slew at the enable raises the gate's internal power, which counts as clock power. The power of those gates was not compared one by one, so this cause is likely but not shown.
 
 Vt mix and leakage
 ------------------
