@@ -66,7 +66,7 @@ Closed:
 
 Open:
 - the margins are thin: hold at FF is +1.4 ps (on a path whose capture group arrives 83 ps after its launch group at FF), the worst slew is 319.6 ps against 320, and port skew is 44.4 ps against 46.9;
-- of the figures that sign-off reports, one is higher on the recovered database than on the closed one: clock power on the workload, by 0.01 uW (7.62407 against 7.62406 mW), likely through 25 swapped cells that drive a clock gate's enable (not shown gate by gate). It carries no limit, and total power and leakage are lower;
+- of the figures that sign-off reports, one is higher on the recovered database than on the closed one: clock power on the workload, by 0.01 uW (7.62407 against 7.62406 mW), almost all of it (9.5 of 9.8 nW) through 8 swapped cells that drive the enables of clock gates, as a probe that set them back showed; the recovery does not yet leave such drivers, and the last 0.3 nW was not traced. It carries no limit, and total power and leakage are lower;
 - sign-off's `drc` ran its deck on 81 of the die's 405 windows, as it draws them, so the other windows were not checked;
 - the Liberty views carry no OCV derates (see the integration notes);
 - the outer channels of ways 0 and 3 hold almost no logic (`runs/r7_analysis.rst`), and narrowing them has not been tried.
