@@ -74,7 +74,7 @@ Every figure in sign-off's ``report.json`` of the two levels was compared. Those
      - 78.848 mW (7.62406 mW)
      - 78.690 mW (7.62407 mW)
 
-Hold at SS, TT and FF in both modes (+18.4, +12.0 and +1.4 ps), slew, load, fanout, clock and port figures are equal on both databases. Every setup and hold figure of the recovered database is at least the closed one, and TNS is zero throughout. The one figure that rose is clock power, by 0.01 uW, as in r15 and r16; it carries no limit. No swapped cell has a clock pin, but 8 swapped cells drive the enables of 25 clock gates (an odb query on the recovered database), and a slower slew at the enable raises the gate's internal power, which counts as clock power. To test that, a scratch copy of the recovered database had those 8 drivers (of the 25 enables) set back to their closed flavor and ``signoff run --only power`` judged it: clock power fell to 7.6240624 mW, 0.3 nW above the closed database's 7.6240621 mW, where the recovered database reads 9.8 nW above it. The drivers of clock-gate enables thus make almost all of the rise; the last 0.3 nW was not traced. The recovery was not changed to leave those drivers, since that needs another clean run.
+Hold at SS, TT and FF in both modes (+18.4, +12.0 and +1.4 ps), slew, load, fanout, clock and port figures are equal on both databases. Every setup and hold figure of the recovered database is at least the closed one, and TNS is zero throughout. The one figure that rose is clock power, by 0.01 uW, as in r15 and r16; it carries no limit. No swapped cell has a clock pin, but 8 swapped cells drive the enables of 25 clock gates (an odb query on the recovered database), and a slower slew at the enable raises the gate's internal power, which counts as clock power. To test that, a scratch copy of the recovered database had those 8 drivers (of the 25 enables) set back to their closed flavor and ``signoff run --only power`` judged it: clock power fell to 7.6240624 mW, 0.3 nW above the closed database's 7.6240621 mW, where the recovered database reads 9.8 nW above it. The drivers of clock-gate enables thus make almost all of the rise. A second probe that also set back the 24 swapped drivers of the gates' scan enables left clock power at 7.6240624 mW, so the last 0.3 nW was not traced. The recovery was not changed to leave those drivers, since that needs another clean run.
 
 Vt mix and leakage
 ------------------
