@@ -116,6 +116,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SFE_ECO_SETUP_MARGIN = 22
 export SFE_ECO_HOLD_MARGIN = 8
 export SFE_ECO_SLEW = 280
+# Endpoints that swaps leave under the hold margin get up to three BUFx2,
+# the resizer's own hold buffer, ahead of them.
+export SFE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export SFE_ECO_HOLD_BUFFERS_MAX = 3
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl

@@ -1,15 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set flow_dir [file dirname [file normalize [info script]]]
+set step $::env(SFE_ECO_STEP)
+load_design [expr {$step eq "apply" ? "5_4_eco_buffered.odb" : "5_3_fillcell.odb"}] 5_route.sdc
 set block [ord::get_db_block]
 set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+set buffer_file $::env(RESULTS_DIR)/5_4_eco_buffers.txt
 
-# The ECO runs in two sessions. The first extracts the routed block, repairs
-# setup by Vt swaps and writes the list of swaps; its database is dropped,
-# because extraction strips the router's patch wires from it. The second
-# applies the list to the untouched database. A swap keeps the outline and
-# pins of the cell, so every wire stays valid and only the GDS changes.
-# Buffers are not used: an incremental detailed route of this block walked
-# every net again and crashed.
+# The ECO runs in three sessions. The first extracts the routed block, repairs
+# by Vt swaps, lists the swaps and the hold buffers that swaps leave to do, and
+# is dropped, because extraction strips the router's patch wires from it. The
+# second (eco_route.tcl) places and routes the hold buffers on the untouched
+# database. The third applies the swaps. A swap keeps the outline and pins of the cell, so
+# every wire stays valid and only the GDS changes.
 
 # The global router must be tracking changes, or a swap crashes in its callback.
 # Its incremental run is never ended, because ending it strips the wires of
@@ -17,7 +19,7 @@ set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-if {$::env(SFE_ECO_STEP) eq "repair"} {
+if {$step eq "repair"} {
   set ::clock_tree_built 1
   source $::env(SFE_FLOW_SDC)
   set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
@@ -323,6 +325,76 @@ if {$::env(SFE_ECO_STEP) eq "repair"} {
     utl::error FLW 963 "the ECO removed cells"
   }
   sfe_slack $report after
+
+  # HOLD BUFFERS
+  # What swaps leave under the hold margin gets a buffer, placed and routed in
+  # the next session. It goes on the input pin nearest the endpoint along the
+  # shortest path whose paths keep the setup margin with it, or what they had
+  # where that was less, since the short and long paths of an arithmetic
+  # endpoint often part a few gates back. The buffer's nets have no
+  # parasitics here, which is early for hold by a short wire. One endpoint
+  # takes at most SFE_ECO_HOLD_BUFFERS_MAX buffers.
+  source [file join $flow_dir eco_buffer.tcl]
+  proc sfe_remove_buffer {inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+  set ends {}
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set pin [$path_end pin]
+      if {[sta::sta_to_db_pin $pin] in {"" NULL}} {
+        puts $report "hold at port [get_full_name $pin] is [format %.1f [sfe_pin_slack [get_full_name $pin] slack_min]] ps and is left to the tree"
+        continue
+      }
+      dict set ends [get_full_name $pin] 1
+    }
+  }
+  set buffers {}
+  foreach name [dict keys $ends] {
+    set added 0
+    while {$added < $::env(SFE_ECO_HOLD_BUFFERS_MAX) && [sfe_pin_slack $name slack_min] < $hold_margin} {
+      set hold [sfe_pin_slack $name slack_min]
+      lassign [sfe_path_parts [lindex [find_timing_paths -to [get_pins $name] -path_delay min] 0]] end_pin data
+      set loads [list $name]
+      foreach pin $data {
+        if {[get_property $pin direction] eq "input" && [sta::sta_to_db_pin $pin] ni {"" NULL}} {
+          lappend loads [get_full_name $pin]
+        }
+      }
+      set placed 0
+      foreach load $loads {
+        set setup_floor [expr {min([sfe_pin_slack $load slack_max], $::env(SFE_ECO_SETUP_MARGIN))}]
+        set box [[[sta::sta_to_db_pin [get_pins $load]] getInst] getBBox]
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        set inst [sfe_hold_buffer [get_pins $load] $location [llength $buffers]]
+        if {[sfe_pin_slack $load slack_max] >= $setup_floor && [sfe_pin_slack $name slack_min] > $hold} {
+          lappend buffers [list $load $::env(SFE_ECO_HOLD_BUFFER) $location]
+          set placed 1
+          break
+        }
+        sfe_remove_buffer $inst
+      }
+      if {!$placed} break
+      incr added
+    }
+    puts $report [format "%-60s %d buffers, hold %6.1f ps, setup %6.1f ps" $name $added \
+      [sfe_pin_slack $name slack_min] [sfe_pin_slack $name slack_max]]
+  }
+  set out [open $buffer_file w]
+  foreach entry $buffers {
+    puts $out $entry
+  }
+  close $out
+  puts $report "[llength $buffers] hold buffers listed for [dict size $ends] endpoints under $hold_margin ps"
+  sfe_slack $report buffers
   close $report
   report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/5_4_eco_setup.rpt
   report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/5_4_eco_hold.rpt

@@ -61,7 +61,7 @@ $(FLOW_STAMPS)/grt.sha1: FORCE
 $(FLOW_STAMPS)/route.sha1: FORCE
 	$(call content_stamp,,DETAILED.ROUTE,)
 $(FLOW_STAMPS)/eco.sha1: FORCE
-	$(call content_stamp,flow/eco.tcl $(FLOW_SDC_FILES),ECO,)
+	$(call content_stamp,flow/eco.tcl flow/eco_buffer.tcl flow/eco_route.tcl $(FLOW_SDC_FILES),ECO,)
 $(FLOW_STAMPS)/final.sha1: FORCE
 	$(call content_stamp,$(FINAL_FILES),FINISH,)
 $(FLOW_STAMPS)/recovery.sha1: FORCE
@@ -138,10 +138,22 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # ECO ON THE ROUTED DATABASE
+# The detailed router can stop on a pin without an access point on a net that
+# the ECO did not touch (DRT-1231). That net loses its wires too, and the
+# route is tried again, three times at most.
+ECO_FILES = $(addprefix $(FLOW_RESULTS)/5_4_eco_,swaps.txt buffers.txt buffered.odb retry_pins.txt)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha1
-	rm -f $@ $(FLOW_RESULTS)/5_4_eco_swaps.txt
+	rm -f $@ $(ECO_FILES)
 	SFE_ECO_STEP=repair $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
-	test -f $(FLOW_RESULTS)/5_4_eco_swaps.txt || { tail -30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	test -f $(FLOW_RESULTS)/5_4_eco_buffers.txt || { tail -30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	for attempt in 1 2 3; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route > /dev/null; \
+		test -f $(FLOW_RESULTS)/5_4_eco_buffered.odb && break; \
+		grep -q 'DRT-1231' $(FLOW_LOGS)/5_4_eco_route.log || break; \
+		sed -n 's/.*Pin \([^ ]*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_eco_route.log \
+			>> $(FLOW_RESULTS)/5_4_eco_retry_pins.txt; \
+	done
+	test -f $(FLOW_RESULTS)/5_4_eco_buffered.odb || { tail -30 $(FLOW_LOGS)/5_4_eco_route.log; exit 1; }
 	SFE_ECO_STEP=apply $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null
 	test -f $@ || { tail -30 $(FLOW_LOGS)/5_5_eco_apply.log; exit 1; }
 

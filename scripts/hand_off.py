@@ -49,12 +49,12 @@ def worst_slew(level):
 
 
 # HOLD BUFFERS
-# The resizer names its hold buffers holdN.
+# The resizer names its hold buffers holdN, the ECO eco_holdN.
 def hold_buffers(level):
     path = level / "layout" / "final.v"
     if not path.is_file():
         raise Missing(f"no netlist at {path}")
-    pattern = re.compile(r"^\s*BUF\w+\s+hold\d+\s*\(", re.MULTILINE)
+    pattern = re.compile(r"^\s*BUF\w+\s+(eco_)?hold\d+\s*\(", re.MULTILINE)
     return len(pattern.findall(path.read_text()))
 
 
