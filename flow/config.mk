@@ -117,7 +117,7 @@ export SFE_ECO_SETUP_MARGIN = 22
 export SFE_ECO_HOLD_MARGIN = 8
 export SFE_ECO_SLEW = 280
 # Endpoints that swaps leave under the hold margin get up to three BUFx2,
-# the resizer's own hold buffer, ahead of them.
+# the resizer's own hold buffer, and the block is routed again with them.
 export SFE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export SFE_ECO_HOLD_BUFFERS_MAX = 3
 

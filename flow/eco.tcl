@@ -1,17 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 set step $::env(SFE_ECO_STEP)
-load_design [expr {$step eq "apply" ? "5_4_eco_buffered.odb" : "5_3_fillcell.odb"}] 5_route.sdc
+load_design [expr {$step eq "buffers" ? "5_3_fillcell.odb" : "5_4_eco_buffered.odb"}] 5_route.sdc
 set block [ord::get_db_block]
 set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
 set buffer_file $::env(RESULTS_DIR)/5_4_eco_buffers.txt
+set report_stem [dict get {buffers 5_4_eco swaps 5_6_eco_swaps apply 5_6_eco_swaps} $step]
 
-# The ECO runs in three sessions. The first extracts the routed block, repairs
-# by Vt swaps, lists the swaps and the hold buffers that swaps leave to do, and
-# is dropped, because extraction strips the router's patch wires from it. The
-# second (eco_route.tcl) places and routes the hold buffers on the untouched
-# database. The third applies the swaps. A swap keeps the outline and pins of the cell, so
-# every wire stays valid and only the GDS changes.
+# The ECO runs in four sessions, since extraction strips the router's patch
+# wires from a database, so that a session that extracts is never written.
+# The first extracts the routed block, repairs by Vt swaps and lists the hold
+# buffers that swaps leave to do. The second (eco_route.tcl) places the
+# buffers and routes the block again. The third extracts that and lists the
+# swaps on the final wires, and the fourth applies them. A swap keeps the
+# outline and pins of the cell, so every wire stays valid.
 
 # The global router must be tracking changes, or a swap crashes in its callback.
 # Its incremental run is never ended, because ending it strips the wires of
@@ -19,10 +21,10 @@ set buffer_file $::env(RESULTS_DIR)/5_4_eco_buffers.txt
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-if {$step eq "repair"} {
+if {$step in {buffers swaps}} {
   set ::clock_tree_built 1
   source $::env(SFE_FLOW_SDC)
-  set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+  set report [open $::env(REPORTS_DIR)/$report_stem.txt w]
 
   # EXTRACTED PARASITICS
   # Each corner reads the extracted parasitics on its own, as in the final report.
@@ -325,6 +327,12 @@ if {$step eq "repair"} {
     utl::error FLW 963 "the ECO removed cells"
   }
   sfe_slack $report after
+  if {$step eq "swaps"} {
+    close $report
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/${report_stem}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/${report_stem}_hold.rpt
+    exit
+  }
 
   # HOLD BUFFERS
   # What swaps leave under the hold margin gets a buffer, placed and routed in
@@ -396,8 +404,8 @@ if {$step eq "repair"} {
   puts $report "[llength $buffers] hold buffers listed for [dict size $ends] endpoints under $hold_margin ps"
   sfe_slack $report buffers
   close $report
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/5_4_eco_setup.rpt
-  report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/5_4_eco_hold.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/${report_stem}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/${report_stem}_hold.rpt
   exit
 }
 
@@ -427,7 +435,7 @@ while {[gets $swaps line] >= 0} {
   incr swapped
 }
 close $swaps
-set report [open $::env(REPORTS_DIR)/5_4_eco.txt a]
+set report [open $::env(REPORTS_DIR)/$report_stem.txt a]
 puts $report "$swapped cells swapped to another Vt flavor; no cell added, moved or rerouted"
 close $report
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

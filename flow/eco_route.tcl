@@ -15,8 +15,7 @@ if {[llength $entries] == 0} {
 }
 
 # HOLD BUFFERS
-# The global router tracks the edits, and the nets whose pins move lose
-# their wires, so that the detailed router routes them again from new guides.
+# The global router tracks the edits and routes the buffers' nets.
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
@@ -45,47 +44,26 @@ foreach inst $held {
 }
 check_placement -verbose
 
-set nets {}
-foreach inst $new {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
-      lappend nets $net
-    }
-  }
-}
-
-# Pins that the router found without an access point in an earlier try
-# lose their nets' wires too.
-set retry $::env(RESULTS_DIR)/5_4_eco_retry_pins.txt
-if {[file exists $retry]} {
-  set pins [open $retry]
-  while {[gets $pins name] >= 0} {
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 972 "no instance for $name"
-    }
-    set net [[$inst findITerm [file tail $name]] getNet]
-    if {$net ne "NULL" && $net ni $nets} {
-      lappend nets $net
-    }
-  }
-  close $pins
-}
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+# The detailed router does not converge on a routed block with a few
+# changed nets: on r19's database it left 1,273 violations after its first
+# pass over every net and 1,257 after the second. The block is therefore
+# routed again in full from its global routes, which the new nets join.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr nets
 }
 global_route -end_incremental
 
 # ROUTING
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] > 0} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {incr round} {
+  detailed_route {*}$route_args
 }
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 971 "the ECO left unrouted nets"
 }
@@ -93,5 +71,5 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-puts "ECO: [llength $new] hold buffers placed, [llength $nets] nets routed again"
+puts "ECO: [llength $new] hold buffers placed, $nets nets routed again"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_buffered.odb

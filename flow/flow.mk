@@ -138,24 +138,18 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # ECO ON THE ROUTED DATABASE
-# The detailed router can stop on a pin without an access point on a net that
-# the ECO did not touch (DRT-1231). That net loses its wires too, and the
-# route is tried again, three times at most.
-ECO_FILES = $(addprefix $(FLOW_RESULTS)/5_4_eco_,swaps.txt buffers.txt buffered.odb retry_pins.txt)
+ECO_FILES = $(addprefix $(FLOW_RESULTS)/5_4_eco_,swaps.txt buffers.txt buffered.odb)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha1
 	rm -f $@ $(ECO_FILES)
-	SFE_ECO_STEP=repair $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	SFE_ECO_STEP=buffers $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	test -f $(FLOW_RESULTS)/5_4_eco_buffers.txt || { tail -30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
-	for attempt in 1 2 3; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route > /dev/null; \
-		test -f $(FLOW_RESULTS)/5_4_eco_buffered.odb && break; \
-		grep -q 'DRT-1231' $(FLOW_LOGS)/5_4_eco_route.log || break; \
-		sed -n 's/.*Pin \([^ ]*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_eco_route.log \
-			>> $(FLOW_RESULTS)/5_4_eco_retry_pins.txt; \
-	done
-	test -f $(FLOW_RESULTS)/5_4_eco_buffered.odb || { tail -30 $(FLOW_LOGS)/5_4_eco_route.log; exit 1; }
-	SFE_ECO_STEP=apply $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null
-	test -f $@ || { tail -30 $(FLOW_LOGS)/5_5_eco_apply.log; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route > /dev/null
+	test -f $(FLOW_RESULTS)/5_4_eco_buffered.odb || { tail -30 $(FLOW_LOGS)/5_5_eco_route.log; exit 1; }
+	rm -f $(FLOW_RESULTS)/5_4_eco_swaps.txt
+	SFE_ECO_STEP=swaps $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_swaps > /dev/null
+	test -f $(FLOW_RESULTS)/5_4_eco_swaps.txt || { tail -30 $(FLOW_LOGS)/5_6_eco_swaps.log; exit 1; }
+	SFE_ECO_STEP=apply $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_apply > /dev/null
+	test -f $@ || { tail -30 $(FLOW_LOGS)/5_7_eco_apply.log; exit 1; }
 
 # FILL, FINAL REPORT, GDS
 $(FINAL_ODB): $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha1
