@@ -70,7 +70,9 @@ foreach inst [$block getInsts] {
 # of the 9.8 nW that clock power rose by after recovery, and a slower cell
 # further up the cone still moves that slew a little. The whole combinational
 # fan-in of every ENA and SE pin therefore keeps its closed flavor; the cone
-# ends at registers and ports.
+# ends at registers and ports. So does every other cell on the cone's nets,
+# whose pin capacitance loads the same drivers: in r21, 26 such loads in a
+# slower flavor left clock power 5.2 pW over the closed database.
 proc sfe_gate_enable_cone {block} {
   set cone [dict create]
   set nets {}
@@ -88,7 +90,7 @@ proc sfe_gate_enable_cone {block} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
     if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
+    dict set seen [$net getName] $net
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
@@ -100,6 +102,13 @@ proc sfe_gate_enable_cone {block} {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
           lappend nets [$input getNet]
         }
+      }
+    }
+  }
+  dict for {name net} $seen {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set cone [[$iterm getInst] getName] 1
       }
     }
   }
