@@ -84,9 +84,9 @@ def main():
         closed_power = figure(closed, "clock_power_mw", "closed")
         recovered_power = figure(recovered, "clock_power_mw", "recovered")
         rows.append(("clock power, recovered against closed",
-                     f"{recovered_power:.7f} against {closed_power:.7f} mW", "no higher"))
+                     f"{recovered_power:.10f} against {closed_power:.10f} mW", "no higher"))
         if recovered_power > closed_power:
-            misses.append(f"clock power {1e6 * (recovered_power - closed_power):.1f} nW above the closed database")
+            misses.append(f"clock power {1e9 * (recovered_power - closed_power):.1f} pW above the closed database")
         for name in ("setup_slack_ns", "hold_slack_ns", "port_skew_ns", "clock_latency_ns"):
             rows.append((name, f"closed {figure(closed, name, 'closed'):.4f}, recovered {figure(recovered, name, 'recovered'):.4f}",
                          "sign-off goal"))
