@@ -113,7 +113,7 @@ Clocks
 
 The mean arrivals come from the sign-off runs of r13, r15 and r17, which agree, and include the BUFx2 driver that the SDC puts on the clock ports. The Liberty spans come from the views of the recovered r17 database, written without a driver, and equal r13's and r15's. There the flat mean at ``clk`` is 520 ps at SS and 315 ps at FF. The span's earliest pins are the SRAMs' clock pins, which the trunk feeds ahead of the registers, so the midpoint of the span lies 53 ps (SS) and 26 ps (FF) below the registers' mean, and the top must balance to the mean in the table, not to the midpoint. The top reads the insertion from the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which count only on a propagated clock.
 
-These are release 1.0's figures. On the release 1.1 trial r19 (``runs/r19_trial.rst``), sign-off's mean arrival of ``clk`` was 523.8, 393.8 and 315.2 ps at SS, TT and FF, and the port registers lay at most 36.0, 28.6 and 24.8 ps from it, all on ``u_fusion.s11_normal_sum[18]``, the first flop of scan chain 4, which is late. The budget is 46.9 ps at every corner. The Liberty spans of r19's views were 344 to 557 ps at SS and 217 to 343 ps at FF, with a flat mean of 508 and 308 ps. These figures change with the release run of 1.1.
+These are release 1.0's figures. On run r21 of the release 1.1 flow (``runs/r21_final.rst``), sign-off's mean arrival of ``clk`` was 533.8, 402.3 and 322.6 ps at SS, TT and FF, and the port registers lay at most 28.1, 20.4 and 18.7 ps from it, against a budget of 46.9 ps at every corner. The Liberty spans of r21's views were 353 to 568 ps at SS and 224 to 344 ps at FF, with a flat mean of 518 and 315 ps. These figures become the table's when release 1.1 is made.
 
 Resets
 ------

@@ -138,7 +138,7 @@ Both resets are synchronized on both edges. Every flop behind the synchronizers 
 
 ``clk`` enters at the north centre and runs down to a centre buffer and then as a three-level binary trunk along the long axis. Each of the eight regions (the ring column, the four way channels and three thirds of the centre column) takes a register tap from the last trunk level and a gate tap from the level above it, since below its tap a gated group has the gate and a tree of its own. Every clock gate is cloned into each region that holds at least 16 of its registers. The tree builder works only below the taps, with leaf clusters of 16 within 20 um, and a register left more than 15 um from its leaf buffer is moved to a nearer leaf of its group or given a leaf buffer of its own. The groups are then padded with ``BUFx4`` chains to the latest group's mean arrival at SS. Placement estimates do not predict the routed wire of the tap nets and trunk levels, so after global route the groups are measured again at SS and FF on the router's parasitics, and the early ones are padded toward the registers' mean, each chain capped so that the paths it launches keep 10 ps of setup. Port registers still early get a buffer of their own.
 
-The latest groups set the insertion. On trial r19's routed database at SS, the path to a late gated group took 9 ps to the port buffer, 38 ps in the root, 43 ps in the centre buffer, 110 ps in the first trunk level and 94 ps in the second (each with its 80 to 110 um of wire), 50 ps in the gate tap, 91 ps in two balance buffers, 29 ps in the clock gate and 119 ps in the gated tree below it, 583 ps in all with the late derate. Without the balance buffers such a group arrives near 490 ps, and the registers' mean was 524 ps. The trunk and gate tap alone take 340 ps, so a 470 ps insertion leaves 130 ps for the gate and the gated tree; that has not been reached.
+The latest groups set the insertion. On trial r19's routed database at SS, the path to a late gated group took 9 ps to the port buffer, 38 ps in the root, 43 ps in the centre buffer, 110 ps in the first trunk level and 94 ps in the second (each with its 80 to 110 um of wire), 50 ps in the gate tap, 91 ps in two balance buffers, 29 ps in the clock gate and 119 ps in the gated tree below it, 583 ps in all with the late derate. Without the balance buffers such a group arrives near 490 ps, and the registers' mean was 524 ps. The trunk and gate tap alone take 340 ps, so a 470 ps insertion leaves 130 ps for the gate and the gated tree; that has not been reached. In run r21 the padding on the global route raised the mean to 533.8 ps at SS (402.3 at TT, 322.6 at FF), and it closed the FF hold misses of r19, whose launch and capture groups had tracked apart between SS and FF.
 
 Each SRAM is clocked by a buffer of its own at its clock pin, fed from the trunk leaf that feeds its register tap. The SRAM therefore sees the clock well ahead of the registers around it. Its inputs need 50 ps of hold at every corner and have over 400 ps of setup to spare, and its read paths gain the same time.
 

@@ -246,3 +246,13 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - not run
      - not recorded
      - r20_grt.rst
+   * - r21
+     - 9f3f5cd (clean checkout of dd6959a, moved to 3d123e5 before the ECO and 6433d7f before the recovery)
+     - synthesis to GDS, ECO, Vt recovery, sign-off of both levels, own checks, views
+     - +24.5 (+10.6 before the ECO; recovered +25.2)
+     - 0
+     - +8.8 FF (recovered +8.8)
+     - 0
+     - 0; both levels OPEN on the insertion goal and the record
+     - 9,834.5 (63,602 placed)
+     - r21_final.rst

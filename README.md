@@ -10,27 +10,29 @@ Routed and filled layout of run r17 after Vt recovery, the database that is hand
 
 Release 1.0 is the design at commit 9fa64ca, and it is still the released design. Run r17 started from a clean checkout of that commit with `build/` linked to a new, empty folder, and one `make signoff NUM_CORES=12` built synthesis, floorplan, placement, the clock tree, global and detailed routing, the ECO, the GDS and the Vt recovery from the committed files in 143 minutes, without a stop. It gave SIGNOFF PASS for `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), and the project's own checks passed. `signoff run --release` then passed both levels against the record in `runs/signoff.csv` (written from run r15, whose figures r17 repeats), and `make views` and `make top-check` ran on the recovered database (`runs/r17_final.rst`). The figures under "Targets and results" are release 1.0's. Build release 1.0 from its commit; the flow at the head of `main` is the release 1.1 work below.
 
-Release 1.1 is a physical revision of the same RTL, outline, pins and limits, with margin at the points where release 1.0 sits at its bars. It is not made: the flow at the head of `main` has not had a clean `make signoff`, and its trial run misses two of the targets. The current state:
+Release 1.1 is a physical revision of the same RTL, outline, pins and limits, with margin at the points where release 1.0 sits at its bars. It is not made, and release 1.0 stays the released design: the insertion of `clk` misses its target after three attempts, and no single clean `make signoff` of the head of `main` was run. The nearest run is r21 (`runs/r21_final.rst`), from a clean checkout of dd6959a whose checkout moved to 3d123e5 before the ECO and to 6433d7f before the recovery, so its stages are those of 6433d7f:
 
-| Figure | Release 1.0 (r17) | Trial r19 | Target for 1.1 | Met in r19 |
+| Figure | Release 1.0 (r17) | r21, closed / recovered | Target for 1.1 | Met in r21 |
 |---|---|---|---|---|
-| Setup at SS, `func` (closed / recovered) | +8.1 / +8.3 ps | +24.4 / +25.5 ps | at least +19 ps | yes |
-| Hold at FF, both modes | +1.4 ps | -0.4 ps | at least +5 ps | no |
-| Hold at SS (closed / recovered) | +18.4 ps | -7.8 / +3.8 ps | at least 0 | no (closed) |
-| Worst slew on a signal pin | 319.6 ps | 276.7 ps | at most 288 ps | yes |
-| Port registers from the mean arrival | 44.4 ps | 36.0 ps | at most 37.5 ps | yes |
-| Clock insertion of `clk` at SS | 536 ps | 523.8 ps | at most 470 ps | no |
-| Hold buffers | 3.1% | 2.96% | at most 5% | yes |
-| Clock power after recovery | 9.8 nW over the closed database | 0.04 nW under it | no higher | yes |
-| Liberty views against the flat block, every port arc at SS and FF | up to 127 ps | 0.1 ps | within 10 ps | yes |
+| Setup at SS, `func` | +8.1 / +8.3 ps | +24.5 / +25.2 ps | at least +19 ps | yes |
+| Hold at FF, both modes | +1.4 ps | +8.8 / +8.8 ps | at least +5 ps | yes |
+| Hold at SS / TT | +18.4 / +12.0 ps | +27.2 / +15.9 ps (recovered +28.8 / +15.9) | at least 0 | yes |
+| Worst slew on a signal pin | 319.6 ps | 274.8 / 274.8 ps | at most 288 ps | yes |
+| Port registers from the mean arrival, SS / TT / FF | 44.4 ps (SS) | 28.1 / 20.4 / 18.7 ps | at most 37.5 ps | yes |
+| Clock insertion of `clk` at SS | 536 ps | 533.8 ps | at most 470 ps | no |
+| Hold buffers | 3.1% | 2,217 (3.49%) | at most 5% | yes |
+| Clock power after recovery | 9.8 nW over the closed database | equal to it (7.3789563763 mW) | no higher | yes |
+| Liberty views against the flat block, every port arc at SS and FF | up to 127 ps | 0.1 ps (recovered) | within 10 ps | yes |
 
-Trial r19 (`runs/r19_trial.rst`) ran the flow of commit 27b8832 with the column plan of run r18 before it was put on the site grid, from global route to both sign-off levels, the own checks and the views, in a checkout that was not clean. Both levels failed `slack` (hold), two goals (hold and insertion) and `record`, which still holds release 1.0's figures; every other check passed, and the own checks and `scripts/hand_off.py` passed. Since then the column plan is on the site grid and the clock groups are balanced again on the global route (run r20, global route only, `runs/r20_grt.rst`). Each miss is listed in `signoff/pending` with its cause.
+Both levels of r21 gave SIGNOFF OPEN: every check passed except the insertion goal and `record`, whose figures are still release 1.0's (wire length 3.9% over them), and both are in `signoff/pending` with their causes. The project's own checks and `scripts/hand_off.py` passed, and `make views` and `make top-check` passed on the recovered database. `signoff run --release` and `--record` were not run, since release 1.1 is not made. Local CI (`.ci/run` with an empty HOME, in a clean checkout and a new build folder) passed at 6433d7f; later commits change documents and run records only.
+
+![Routed layout after Vt recovery, run r21](runs/r21_final.png)
 
 What changed for release 1.1:
 - column plan sized to what each column holds: the outer channels at the 14 um tap minimum and the reclaimed 44 um in the inner channels, every width in whole placement sites (`runs/r18_columns.rst`, specification, Floorplan; review cases FP-1 to FP-3 in `doc/design_review.rst`);
-- repair to the hand-off margins (setup 30 ps, slew and load 30%, nets split at 224 ps after global route) and an ECO that aims at setup +22 ps, hold +8 ps and slew 280 ps;
-- the clock groups measured again on the global route and the early ones padded toward the registers' mean arrival;
-- the Vt recovery keeps the fan-in of every clock-gate enable in its closed flavor, and never takes a path below the closed worst slack;
+- repair to the hand-off margins (setup 30 ps, slew and load 30%, nets split at 224 ps after global route) and an ECO that aims at setup +22 ps, hold +8 ps and slew 280 ps by flavor swaps, and adds hold buffers where swaps fall short and routes the block again with them (not needed in r21, so that part has run on r19's database only, without the detailed router);
+- the clock groups measured again on the global route and the early ones padded toward the registers' mean arrival, which closed the FF hold misses of the trial r19;
+- the Vt recovery keeps the fan-in of every clock-gate enable, and every load on its nets, in its closed flavor, and never takes a path below the closed worst slack;
 - the hand-off views are a late and an early Liberty model per corner with sign-off's derates (`doc/integration.rst`), and `make top-check` fails on any port arc more than 10 ps from the flat block;
 - the margins are goals of both sign-off levels (setup, hold, port skew, insertion, and the recovered level's clock power against the closed level's), and `scripts/hand_off.py`, run by `make signoff`, checks the worst slew, the hold buffers and the clock power.
 
@@ -81,15 +83,17 @@ The outline goal follows from these: the core is as tall as the SRAM in whole ro
 
 Closed:
 - the specification, interface, integration notes and review table (`doc/`), the reference model (`model/`), the full-size RTL (`rtl/`) and the self-checking bench (`tb/`), which kills 30 of 30 sampled mutants; the one known survivor is argued unobservable in the specification;
-- constraints for `func` and `shift`, and the flow from RTL to GDS with its own floorplan, grid, scan insertion, clock trunk and tree, split of spread nets after global routing (`flow/spread_nets.tcl`), ECO stage for setup and hold by flavor swaps (`flow/eco.tcl`) and Vt recovery stage (`flow/recovery.tcl`, a level of its own in `signoff/falcon_sfe_recovery.toml`);
+- constraints for `func` and `shift`, and the flow from RTL to GDS with its own floorplan, grid, scan insertion, clock trunk and tree, split of spread nets after global routing (`flow/spread_nets.tcl`), ECO stage for setup and hold by flavor swaps and hold buffers (`flow/eco.tcl`, `flow/eco_route.tcl`) and Vt recovery stage (`flow/recovery.tcl`, a level of its own in `signoff/falcon_sfe_recovery.toml`);
 - the clock and hold work of `runs/r8_tree.rst`, the slew and setup work of `runs/r11_trials.rst` and the recovery's guard against setup loss in `func` at SS and its step that holds every other mode and corner, with the clean runs r15 and r17 (`runs/r15_final.rst`, `runs/r17_final.rst`);
 - the hand-off views of the recovered r17 database (`make views`) and their comparison as a top reads them (`make top-check`), recorded in `doc/integration.rst`;
 - the project's own checks: scan shift through all eight chains on both databases, the four-state reset check in Icarus, the Vt mix and TT leakage, the proof of the constant carry-save bits and the connectivity check after the tree stage, each seen to fail once on a bad input. CI runs coverage and the proof as well.
 
 Open:
-- release 1.1 is not made (see Status). Its open targets are hold at FF and SS and the insertion of `clk`. The hold misses of r19 are a copy between two clock groups of one candidate on different gate taps (FF) and the path from `scan_in[6]` to the first flop of its chain, whose clock arrives 58 ps after the mean (SS). A 20 ps hold margin at repair cost 5.5% hold buffers on the release plan (run r20), so the next step is hold buffers placed after routing in an ECO timed one corner at a time, and chain heads taken from groups near the mean. Three attempts on the insertion were judged at global route and dropped, the last costing 44 ps of setup and 6% hold buffers for 19 ps (`runs/r19_trial.rst`, `runs/r20_grt.rst`); the specification gives the stages that set it on r19, 340 ps to the gate taps alone;
+- release 1.1 is not made (see Status). Its one open target is the insertion of `clk`: 533.8 ps at SS in r21 against 470 ps. The latest groups reach their gate taps through the trunk's two levels of 80 to 110 um and then a clock gate and a two-level tree, and every other group is padded to them; the balance on the global route, which closed hold, raised it by 10 ps over r19. Three attempts were judged at global route and dropped, the last costing 44 ps of setup and 6% hold buffers for 19 ps (`runs/r19_trial.rst`, `runs/r20_grt.rst`); the specification gives the stages that set it, 340 ps to the gate taps alone. A fourth would need a shallower trunk for the gated groups. `runs/signoff.csv` stays release 1.0's record until a release run of 1.1;
+- the ECO's hold buffers and its second full route have not run to the end on any routed database: r21 needed none, and on r19 only the incremental route was tried, which did not converge. A second full route takes about as long as the first (73 minutes at 12 threads in r21), and how far it moves other paths was not measured;
+- no single clean `make signoff` of the head of `main` was run (r21's checkout moved twice, before stages whose inputs changed);
 - in release 1.0, the margins are thin: hold at FF is +1.4 ps (on a path whose capture group arrives 83 ps after its launch group at FF), the worst slew is 319.6 ps against 320, and port skew is 44.4 ps against 46.9, and clock power on the workload is 9.8 nW higher on the recovered database than on the closed one;
-- the flow's own sessions and sign-off read the hold of `scan_in[6]` at SS differently on r19's closed database: +23.8 ps in the ECO, which had read its SDC before the extracted parasitics (now read again after them, and the ECO then reads -7.2 ps and closes it by flavor swaps, shown on r19's routed database only), -12.0 ps in the recovery's session (not traced) and -7.8 ps at sign-off;
+- the recovery's own two-corner session read SS hold on `scan_in[6]` at -12.0 ps on r19's closed database, where sign-off read -7.8 ps; not traced, and the path holds at +27.2 ps in r21;
 - sign-off's `drc` ran its deck on 81 of the die's 405 windows, as it draws them, so the other windows were not checked;
 - release 1.0's Liberty views carry no OCV derates (see its integration notes); the views of the current flow do.
 
