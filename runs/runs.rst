@@ -247,7 +247,7 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - not recorded
      - r20_grt.rst
    * - r21
-     - 9f3f5cd (clean checkout of dd6959a, moved to 3d123e5 before the ECO and 6433d7f before the recovery)
+     - 9f3f5cd (clean checkout of dd6959a, moved to 3d123e5 before the ECO, 7f0cc5c before the recovery and 6433d7f before the hand-off check)
      - synthesis to GDS, ECO, Vt recovery, sign-off of both levels, own checks, views
      - +24.5 (+10.6 before the ECO; recovered +25.2)
      - 0

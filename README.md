@@ -10,7 +10,7 @@ Routed and filled layout of run r17 after Vt recovery, the database that is hand
 
 Release 1.0 is the design at commit 9fa64ca, and it is still the released design. Run r17 started from a clean checkout of that commit with `build/` linked to a new, empty folder, and one `make signoff NUM_CORES=12` built synthesis, floorplan, placement, the clock tree, global and detailed routing, the ECO, the GDS and the Vt recovery from the committed files in 143 minutes, without a stop. It gave SIGNOFF PASS for `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), and the project's own checks passed. `signoff run --release` then passed both levels against the record in `runs/signoff.csv` (written from run r15, whose figures r17 repeats), and `make views` and `make top-check` ran on the recovered database (`runs/r17_final.rst`). The figures under "Targets and results" are release 1.0's. Build release 1.0 from its commit; the flow at the head of `main` is the release 1.1 work below.
 
-Release 1.1 is a physical revision of the same RTL, outline, pins and limits, with margin at the points where release 1.0 sits at its bars. It is not made, and release 1.0 stays the released design: the insertion of `clk` misses its target after three attempts, and no single clean `make signoff` of the head of `main` was run. The nearest run is r21 (`runs/r21_final.rst`), from a clean checkout of dd6959a whose checkout moved to 3d123e5 before the ECO and to 6433d7f before the recovery, so its stages are those of 6433d7f:
+Release 1.1 is a physical revision of the same RTL, outline, pins and limits, with margin at the points where release 1.0 sits at its bars. It is not made, and release 1.0 stays the released design: the insertion of `clk` misses its target after three attempts, and no single clean `make signoff` of the head of `main` was run. The nearest run is r21 (`runs/r21_final.rst`), from a clean checkout of dd6959a whose checkout moved to 3d123e5 before the ECO, to 7f0cc5c before the recovery and to 6433d7f before the hand-off check, so its stages are those of 6433d7f:
 
 | Figure | Release 1.0 (r17) | r21, closed / recovered | Target for 1.1 | Met in r21 |
 |---|---|---|---|---|
@@ -24,7 +24,7 @@ Release 1.1 is a physical revision of the same RTL, outline, pins and limits, wi
 | Clock power after recovery | 9.8 nW over the closed database | equal to it (7.3789563763 mW) | no higher | yes |
 | Liberty views against the flat block, every port arc at SS and FF | up to 127 ps | 0.1 ps (recovered) | within 10 ps | yes |
 
-Both levels of r21 gave SIGNOFF OPEN: every check passed except the insertion goal and `record`, whose figures are still release 1.0's (wire length 3.9% over them), and both are in `signoff/pending` with their causes. The project's own checks and `scripts/hand_off.py` passed, and `make views` and `make top-check` passed on the recovered database. `signoff run --release` and `--record` were not run, since release 1.1 is not made. Local CI (`.ci/run` with an empty HOME, in a clean checkout and a new build folder) passed at 6433d7f; later commits change documents and run records only.
+Both levels of r21 gave SIGNOFF OPEN: every check passed except the insertion goal and `record`, whose figures are still release 1.0's (wire length 3.9% over them), and both are in `signoff/pending` with their causes. The project's own checks and `scripts/hand_off.py` passed, and `make views` and `make top-check` passed on the recovered database. `signoff run --release` and `--record` were not run, since release 1.1 is not made. Local CI (`.ci/run` with an empty HOME, in a clean checkout and a new build folder) passed at 6433d7f and again at c14c11f; later commits change documents only.
 
 ![Routed layout after Vt recovery, run r21](runs/r21_final.png)
 
