@@ -1,11 +1,11 @@
 # TEST CONTROLS
+# Functional mode holds scan shift and the reset bypass off. Shift holds the
+# reset bypass on and leaves scan_en free, so that its switching between shift
+# and capture is timed at the shift period, with the input delay of scan.sdc,
+# on every scan flop and clock gate.
 if {$mode eq "func"} {
-  set test_value 0
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
 } else {
-  set test_value 1
+  set_case_analysis 1 [get_ports scan_mode]
 }
-
-# Functional mode holds scan shift and the reset bypass off, and scan shift holds both on.
-set_case_analysis $test_value [get_ports scan_en]
-# The reset bypass follows scan_mode, so each mode times only its own reset path.
-set_case_analysis $test_value [get_ports scan_mode]

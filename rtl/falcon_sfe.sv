@@ -34,24 +34,41 @@ module falcon_sfe #(
   // RESETS
   logic rst;
   logic port_en;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic port_en_next;       // the core has no frame stage to gate
+  /* verilator lint_on UNUSEDSIGNAL */
   logic ring_rst;
   logic ring_port_en;
+  logic ring_port_en_next;
+  logic core_run_ring;
+  logic core_rst_ring;
 
   sfe_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .rst       (rst),
-    .port_en   (port_en)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_mode    (scan_mode),
+    .rst          (rst),
+    .port_en      (port_en),
+    .port_en_next (port_en_next)
   );
 
   sfe_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst       (ring_rst),
-    .port_en   (ring_port_en)
+    .clk          (ring_clk),
+    .rst_n        (ring_rst_n),
+    .scan_mode    (scan_mode),
+    .rst          (ring_rst),
+    .port_en      (ring_port_en),
+    .port_en_next (ring_port_en_next)
   );
+
+  // The ring side clears its counter snapshot while the core reset holds.
+  sfe_sync u_core_reset_ring (
+    .clk (ring_clk),
+    .d   (rst_n),
+    .q   (core_run_ring)
+  );
+
+  assign core_rst_ring = ~core_run_ring;
 
   // SCAN
   assign scan_out = 8'd0;
@@ -398,6 +415,7 @@ module falcon_sfe #(
     .scan_en   (scan_en),
     .src_clk   (ring_clk),
     .src_rst   (ring_rst),
+    .src_en    (ring_port_en),
     .src_send  (cfg_send),
     .src_data  (cfg_ring_data),
     .src_taken (cfg_taken),
@@ -405,6 +423,7 @@ module falcon_sfe #(
     .src_busy  (cfg_busy),
     .dst_clk   (clk),
     .dst_rst   (rst),
+    .dst_en    (port_en),
     .dst_valid (cfg_valid),
     .dst_data  (cfg_core_data)
   );
@@ -415,6 +434,7 @@ module falcon_sfe #(
     .scan_en   (scan_en),
     .src_clk   (clk),
     .src_rst   (rst),
+    .src_en    (port_en),
     .src_send  (1'b1),
     .src_data  (snapshot),
     .src_taken (snap_taken),
@@ -422,6 +442,7 @@ module falcon_sfe #(
     .src_busy  (snap_busy),
     .dst_clk   (ring_clk),
     .dst_rst   (ring_rst),
+    .dst_en    (ring_port_en),
     .dst_valid (snap_valid),
     .dst_data  (snap_ring_data)
   );
@@ -439,6 +460,7 @@ module falcon_sfe #(
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
     .port_en        (ring_port_en),
+    .port_en_next   (ring_port_en_next),
     .ring_in_valid  (ring_in_valid),
     .ring_in_write  (ring_in_write),
     .ring_in_ack    (ring_in_ack),
@@ -461,6 +483,7 @@ module falcon_sfe #(
   ) u_regs (
     .ring_clk     (ring_clk),
     .ring_rst     (ring_rst),
+    .core_rst     (core_rst_ring),
     .scan_en      (scan_en),
     .access       (access),
     .access_write (access_write),

@@ -5,6 +5,7 @@ module sfe_cdc_bus #(
   input  logic             scan_en,
   input  logic             src_clk,
   input  logic             src_rst,
+  input  logic             src_en,     // source port enable
   input  logic             src_send,   // held until src_taken
   input  logic [WIDTH-1:0] src_data,
   output logic             src_taken,  // data loaded into the held register
@@ -13,6 +14,7 @@ module sfe_cdc_bus #(
 
   input  logic             dst_clk,
   input  logic             dst_rst,
+  input  logic             dst_en,     // destination port enable
   output logic             dst_valid,  // one dst_clk cycle
   output logic [WIDTH-1:0] dst_data
 );
@@ -33,7 +35,10 @@ module sfe_cdc_bus #(
   );
 
   assign src_idle = ~req & ~ack_sync;
-  assign src_taken = src_idle & src_send & ~src_rst;
+  // A transfer starts, and the destination takes it, only while that side's
+  // port enable is high, so none starts or ends between the closing of the
+  // ports and the reset of the logic behind them.
+  assign src_taken = src_idle & src_send & src_en & ~src_rst;
   assign src_done = req & ack_sync & ~src_rst;
   assign src_busy = ~src_idle;
 
@@ -67,7 +72,7 @@ module sfe_cdc_bus #(
     .q   (req_sync)
   );
 
-  assign dst_valid = req_sync & ~ack & ~dst_rst;
+  assign dst_valid = req_sync & ~ack & dst_en & ~dst_rst;
 
   always_ff @(posedge dst_clk) begin
     if (dst_rst) begin

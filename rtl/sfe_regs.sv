@@ -4,6 +4,7 @@ module sfe_regs #(
 ) (
   input  logic         ring_clk,
   input  logic         ring_rst,
+  input  logic         core_rst,      // core reset, seen in the ring domain
   input  logic         scan_en,
 
   // Access from the ring node
@@ -112,15 +113,17 @@ module sfe_regs #(
   assign cfg_data = {flush_request, voxel_shift, dot_min};
 
   // SNAPSHOT
+  // The snapshot reads zero while either reset holds, and a snapshot that
+  // arrives during a core reset is not kept.
   sfe_clock_gate u_snap_gate (
     .clk     (ring_clk),
-    .enable  (snap_valid | ring_rst),
+    .enable  (snap_valid | ring_rst | core_rst),
     .scan_en (scan_en),
     .gclk    (snap_clk)
   );
 
   always_ff @(posedge snap_clk) begin
-    if (ring_rst) begin
+    if (ring_rst || core_rst) begin
       status <= '0;
     end else begin
       status <= snap_data[136:0];

@@ -5,6 +5,7 @@ module sfe_ring_node #(
   input  logic        ring_clk,
   input  logic        ring_rst,
   input  logic        port_en,
+  input  logic        port_en_next,
   input  logic        ring_in_valid,
   input  logic        ring_in_write,
   input  logic        ring_in_ack,
@@ -50,7 +51,9 @@ module sfe_ring_node #(
   end
 
   // EXECUTE
-  assign access = frame_valid && frame_addr[15:8] == RING_NODE_ID;
+  // A frame is executed only if the port enable lets it leave in the next
+  // cycle, so a frame that a ring reset drops has no effect.
+  assign access = frame_valid && frame_addr[15:8] == RING_NODE_ID && port_en_next;
   assign access_write = frame_write;
   assign access_addr = frame_addr[7:0];
   assign access_data = frame_data[11:0];

@@ -390,6 +390,7 @@ module falcon_sfe_tb;
   int measure_count = 0;
   realtime measure_first = 0;
   realtime measure_last = 0;
+  int measure_skip = 0;            // transfers left out at the start of a window
   int jump_to = -1;
   int jump_slot = 0;
 
@@ -402,7 +403,9 @@ module falcon_sfe_tb;
       accepted++;
       accepted_since_reset++;
       last_accept <= cycle;
-      if (measure) begin
+      if (measure && measure_skip > 0) begin
+        measure_skip--;
+      end else if (measure) begin
         if (measure_count == 0)
           measure_first = $realtime;
         measure_last = $realtime;
@@ -795,7 +798,7 @@ module falcon_sfe_tb;
     real value;
     if (measure_count < 2 || measure_last <= measure_first)
       fail($sformatf("no acceptance window for %s", name));
-    value = measure_count / (measure_last - measure_first) * 1000.0;
+    value = (measure_count - 1) / (measure_last - measure_first) * 1000.0;
     $display("FIGURE %s %0.1f", name, value);
     if (value < limit)
       fail($sformatf("%s %0.1f below %0.0f", name, value, limit));
@@ -836,6 +839,29 @@ module falcon_sfe_tb;
     @(posedge ring_clk);
     #(ring_period_ns * (0.05 + 0.9 * random_below(100) / 100.0));
     ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // A ring reset whose second ring_clk edge samples a write for this node. The frame arrives while the reset
+  // is asserted, so it is dropped and must change nothing, in the ring registers or in the core.
+  task automatic ring_reset_with_write(real length_ns, logic [7:0] register, logic [31:0] data);
+    frame_t frame;
+    @(posedge ring_clk);
+    #(ring_period_ns * (0.05 + 0.9 * random_below(100) / 100.0));
+    if (ring_queue.size() != 0)
+      fail("ring frames still queued at a ring reset");
+    ring_rst_n = 1'b0;
+    frame.valid = 1;
+    frame.write = 1;
+    frame.ack = 0;
+    frame.addr = {NODE, register};
+    frame.data = data;
+    frame.check = 0;
+    frame.expect_value = 0;
+    frame.id = 0;
+    ring_queue.push_back(frame);
     #(length_ns);
     ring_rst_n = 1'b1;
     repeat (2) @(posedge ring_clk);
@@ -911,6 +937,9 @@ module falcon_sfe_tb;
     ev_mode = 0;
     feed(0, meta[0]);
     wait_quiet();
+    // The input buffer and hold queue take the first points of the window at one a cycle, so the rate is
+    // measured after them.
+    measure_skip = 20;
     measure_range(meta[0], meta[1]);
     wait_quiet();
     figure("samebank_mpoints_per_s", 533.0);
@@ -1165,6 +1194,20 @@ module falcon_sfe_tb;
     check_counters(meta[4], meta[5], meta[6], meta[7], 0);
     flush_map();
     check_counters(meta[4], meta[5], meta[6], meta[8], meta[9]);
+
+    // a core reset held for longer than the snapshot's age: the last snapshot shows the core in reset, with
+    // READY, FLUSHES and the counters at 0
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    #(1500.0);
+    ring_expect(REG_STATUS, 32'h0);
+    ring_expect(REG_ACCEPTED, 32'h0);
+    ring_expect(REG_EVICTED, 32'h0);
+    rst_n = 1'b1;
+    accepted_since_reset = 0;
+    evictions_since_reset = 0;
+    wait_ready(5000);
     run_scan_resets();
   endtask
 
@@ -1222,11 +1265,11 @@ module falcon_sfe_tb;
     ev_percent = 85;
     ring_noise = 1;
 
-    // odd number of writes, then a ring reset in mid-traffic
+    // odd number of writes, then a ring reset in mid-traffic, with a dropped FLUSH write
     feed(meta[0], meta[1]);
     while (feed_next < meta[0] + 250)
       @(posedge clk);
-    ring_reset(80.0);
+    ring_reset_with_write(80.0, REG_CTRL, 32'h1);
     ring_expect(REG_VOXEL_SHIFT, 7);
     ring_expect(REG_DOT_MIN, 32'h5a8);
     ring_expect(REG_CTRL, 0);
@@ -1235,14 +1278,14 @@ module falcon_sfe_tb;
     wait_quiet();
     check_evictions(meta[2], "core configuration after the first ring reset");
 
-    // even number of writes, then a ring reset in mid-traffic
+    // even number of writes, then a ring reset in mid-traffic, with a dropped VOXEL_SHIFT write
     ring_write(REG_VOXEL_SHIFT, 5);
     ring_write(REG_DOT_MIN, 32'h300);
     wait_config();
     feed(meta[2], meta[3]);
     while (feed_next < meta[2] + 250)
       @(posedge clk);
-    ring_reset(80.0);
+    ring_reset_with_write(80.0, REG_VOXEL_SHIFT, 32'h9);
     ring_expect(REG_VOXEL_SHIFT, 7);
     ring_expect(REG_DOT_MIN, 32'h5a8);
     wait_accepted(100000);
