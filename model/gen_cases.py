@@ -195,11 +195,13 @@ def near(rng, surfel, spread, weight, stamp, radius=None):
     return make_point(position, normal, radius or surfel.radius, weight, stamp)
 
 
-def predicted_rate(case, start, end, shift=m.DEFAULT_VOXEL_SHIFT):
+# Points per second over the periods between the first and the last point of
+# a window, as the bench measures them.
+def predicted_rate(case, start, end, skip=0, shift=m.DEFAULT_VOXEL_SHIFT):
     points = [m.Point.from_word(word) for word, _ in case.points[start:end]]
     buckets = [m.bucket_of(p, shift) for p in points]
     accept, _ = m.IssueModel.run(buckets)
-    return m.rate_figure(accept, 0.938)
+    return m.rate_figure(accept, 0.938, skip)
 
 
 # RUNS
@@ -250,7 +252,9 @@ def rate(ways):
     alternate_range = part(alternate[:440], 3)
     case.flush()
     case.add_meta(filled, same_range[1], alternate_range[1])
-    return case, {'samebank_mpoints_per_s': predicted_rate(case, *same_range),
+    # The input buffer and hold queue take the first points of the one-bank
+    # window at one a cycle, so its rate is taken after them.
+    return case, {'samebank_mpoints_per_s': predicted_rate(case, *same_range, skip=20),
                   'alternating_mpoints_per_s': predicted_rate(case, *alternate_range)}
 
 
@@ -1442,7 +1446,7 @@ def main():
                 continue
             case, figures = run(ways)
             path = case.write(args.out, 'model/gen_cases.py')
-            summary = ' '.join(f'{k}={v:.0f}' for k, v in figures.items())
+            summary = ' '.join(f'{k}={v:.1f}' for k, v in figures.items())
             print(f'{os.path.relpath(path)}: {len(case.points)} points, {len(case.expects)} evictions {summary}')
 
 

@@ -362,7 +362,7 @@ class IssueModel:
         return accept, issue
 
 
-def rate_figure(accept, period_ns):
-    times = [c for c in accept if c is not None]
-    span = (max(times) - min(times)) * period_ns
-    return len(times) / span * 1000.0 if span else 0.0
+def rate_figure(accept, period_ns, skip=0):
+    times = sorted(c for c in accept if c is not None)[skip:]
+    span = (times[-1] - times[0]) * period_ns if times else 0.0
+    return (len(times) - 1) / span * 1000.0 if span else 0.0
