@@ -120,7 +120,7 @@ Release 1.0 (r17) had a mean arrival of 536, 403 and 323 ps for ``clk`` at SS, T
 Resets
 ------
 
-Each reset must be held low for at least 50 ns with both clocks running. The reset pins may be driven asynchronously, because both edges are synchronized inside the block. The resets may be asserted in either order and may overlap. ``ring_rst_n`` should be released no later than ``rst_n``: the core raises ``pt_ready`` about 260 ``clk`` cycles after ``rst_n`` is released, once the SRAMs are cleared and the configuration has been fetched from the ring, and only if the ring is out of reset by then.
+Each reset must be held low for at least 50 ns with both clocks running. The reset pins may be driven asynchronously, because both edges are synchronized inside the block. The resets may be asserted in either order and may overlap. ``ring_rst_n`` should be released no later than ``rst_n``, because the core takes its first point only once the SRAMs are cleared and the configuration has been fetched from the ring (interface specification, Resets, for the edge). A reset that is low from power-on leaves the port outputs unknown on their first clock edges, so the front end, the spill path and the next ring node must be held in reset through them (interface specification, Resets).
 
 .. list-table::
    :header-rows: 1

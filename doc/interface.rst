@@ -124,7 +124,7 @@ Ports
      - west
      - scan chain outputs, 0 in the RTL until the chains are stitched
 
-Both streams follow the usual valid/ready rules. A transfer happens at a rising ``clk`` edge where valid and ready are both 1. Once valid is raised, valid and data must hold until the transfer. Valid never waits for ready, and ready may wait for valid.
+Both streams follow the usual valid/ready rules. A transfer happens at a rising ``clk`` edge where valid and ready are both 1. Once valid is raised, valid and data must hold until the transfer. Valid never waits for ready. ``ev_ready`` may wait for ``ev_valid``, and ``pt_ready`` does not wait for ``pt_valid``.
 
 Port timing is counted from the mean clock arrival at the block's registers, which the block's timing model carries as the insertion delay of ``clk``. The point inputs have 375 ps of input delay and ``pt_ready`` 375 ps of output delay; the eviction ports have 470 ps each way; ring ports have 4.5 ns against ``ring_clk``. In scan shift the point ports get 40% and the eviction ports 50.1% of the 10 ns period.
 
@@ -214,19 +214,19 @@ Every point reads its bank once and writes one way of it 11 cycles later. A poin
 - the eviction FIFO's free entries do not exceed the points between issue and write-back;
 - an older point of its bucket is still waiting.
 
-A point that may not issue waits in a four-entry hold queue while later points of other buckets pass. A later point whose bucket is already queued joins the queue behind it. ``pt_ready`` falls only when the queue and the input buffer are full. Points of alternating banks and distinct buckets are taken at one a cycle (1,066 M points/s), and points of one bank at one every two cycles (533 M points/s).
+A point that may not issue waits in a four-entry hold queue while later points of other buckets pass. A later point whose bucket is already queued joins the queue behind it. ``pt_ready`` falls when the queue and the input buffer are full, while the core applies a configuration or a flush, and in reset. Points of alternating banks and distinct buckets are taken at one a cycle (1,066 M points/s), and points of one bank at one every two cycles (533 M points/s).
 
 Latency from acceptance to the write-back register is 13 cycles, and the SRAM is written at the 14th edge after acceptance.
 
 Eviction stream
 ~~~~~~~~~~~~~~~
 
-Evictions wait in a 16-entry FIFO. ``ev_valid`` and ``ev_data`` come from registers. A point is issued only while the FIFO can take every eviction that the points in flight could cause, so a spill path that holds ``ev_ready`` low throttles ``pt_ready`` and never drops or reorders an eviction.
+Evictions wait in a 16-entry FIFO. ``ev_valid`` and ``ev_data`` come from registers. With the FIFO empty, the spill path can take an eviction on the 15th rising ``clk`` edge after its point was accepted. A point is issued only while the FIFO can take every eviction that the points in flight could cause, so a spill path that holds ``ev_ready`` low throttles ``pt_ready`` and never drops or reorders an eviction.
 
 Flush
 ~~~~~
 
-Writing 1 to ``CTRL.FLUSH`` sends a flush request to the core with the configuration. On taking the request the core lowers ``pt_ready`` in the next cycle, and keeps issuing until every accepted point has been issued. It then walks the map, for way 0 to ``WAYS - 1`` and bucket 0 to 511 in that order, through the same pipeline and issue rules as points. Each occupied way is pushed onto the eviction stream and every way is written with zero. ``pt_ready`` rises again as the last walk step is issued, and ``STATUS.FLUSHES`` counts up when the last walk step has been written.
+Writing 1 to ``CTRL.FLUSH`` sends a flush request to the core with the configuration. Requests that the core takes before it has applied an earlier one are served by one walk, and a request taken during a walk gets a walk of its own. On taking the request the core lowers ``pt_ready`` in the next cycle, and keeps issuing until every accepted point has been issued. It then walks the map, for way 0 to ``WAYS - 1`` and bucket 0 to 511 in that order, through the same pipeline and issue rules as points. Each occupied way is pushed onto the eviction stream and every way is written with zero. ``pt_ready`` rises again as the last walk step is issued, and ``STATUS.FLUSHES`` counts up when the last walk step has been written, so it counts walks, not requests.
 
 So every point accepted before ``pt_ready`` falls is applied before the walk and its surfels leave in the flush, and every point accepted after ``pt_ready`` rises lands in the emptied map. The walk takes at least ``512 x WAYS`` cycles and longer while ``ev_ready`` is low.
 
@@ -254,7 +254,7 @@ The node executes a ring frame whose ``addr[15:8]`` equals ``RING_NODE_ID`` (def
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``FLUSH``: write 1 to request a flush. Reads 1 from the write until the core's acknowledge of the transfer that carries the request has reached the ring side, at least four ``ring_clk`` cycles after the write
+     - bit 0 ``FLUSH``: write 1 to request a flush. Writing 0 has no effect on a request already written, which is still sent with the whole set. Reads 1 from the write until the core's acknowledge of the transfer that carries the request has reached the ring side, at least four ``ring_clk`` cycles after the write
    * - 0x02
      - ``VOXEL_SHIFT``
      - RW
@@ -296,7 +296,7 @@ Bits not listed read 0 and ignore writes. Any other address reads 0 and ignores 
 Ring frames
 ~~~~~~~~~~~
 
-A frame is one ``ring_clk`` cycle with ``ring_in_valid`` high. It leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles later. A frame for another node leaves unchanged. A frame for this node leaves with ``ack`` set, and a read (``write`` = 0) also with ``data`` replaced by the register's value. A write leaves with its data unchanged. A frame for this node is executed whatever its incoming ``ack``. Frames may come in every cycle.
+A frame is one ``ring_clk`` cycle with ``ring_in_valid`` high. It leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles later. A frame for another node leaves unchanged. A frame for this node leaves with ``ack`` set, and a read (``write`` = 0) also with ``data`` replaced by the register's value. A write leaves with its data unchanged. A frame for this node is executed whatever its incoming ``ack``. Frames may come in every cycle and act in arrival order, so a read returns every earlier write, also one in the slot just before it.
 
 Configuration and counters crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,19 +322,21 @@ Both resets are asserted and released through a two-flop synchronizer in their o
      - ``pt_ready`` and ``ev_valid`` fall after the third rising ``clk`` edge that follows the fall of ``rst_n``
      - ``ring_out_valid`` falls after the third rising ``ring_clk`` edge that follows the fall of ``ring_rst_n``
    * - what is cleared
-     - input buffer, hold queue, pipeline, eviction FIFO, counters, configuration (to the defaults), and then every SRAM word
+     - input buffer, hold queue, pipeline, eviction FIFO, counters, configuration (to the defaults), and then every SRAM word. On the ring side ``STATUS`` and the counters read 0 from the third rising ``ring_clk`` edge after ``rst_n`` falls until the core's first snapshot after release
      - ring registers (to the defaults), frames in flight, the counter snapshot (to zero)
    * - what is kept
      - the ring registers
      - the core's configuration, its map and its traffic
    * - after release
-     - the core zeroes all 256 rows of every SRAM (256 cycles) and asks the ring for its configuration. ``pt_ready`` rises once both are done
+     - the core zeroes all 256 rows of every SRAM (256 cycles) and asks the ring for its configuration. With the ring out of reset, a point can be taken from the 262nd rising ``clk`` edge after ``rst_n`` rises, one later if the synchronizer goes metastable
      - frames are handled from the third ``ring_clk`` edge after release. The core keeps its last configuration until the next register write sends a full set
    * - minimum length
      - 50 ns with both clocks running
      - 50 ns with both clocks running
 
-A transfer can still complete on the first three rising edges after a reset falls, or on the fourth if the first synchronizer stage goes metastable, and never later. Points and evictions taken then are lost with the rest of the pipeline. Frames that arrive while the ring reset is asserted are dropped. The minimum length covers the two synchronizer stages, the cycle between closing the ports and resetting the logic, and three ``ring_clk`` cycles, so that the far side of each handshake sees the reset side return to idle while the reset still holds. Either reset may be asserted at any time, also during a transfer between the clocks, and both may overlap. The core's held configuration is never changed by a ring reset. A ring reset cancels a configuration that the core has not yet taken, so the core keeps the last complete set that it took, never a mix of two sets. Because a write sends the whole set, a write after a ring reset also sends the defaults of the registers that were not written again.
+A transfer can still complete on the first three rising edges after a reset falls, or on the fourth if the first synchronizer stage goes metastable, and never later. Points and evictions taken then are lost with the rest of the pipeline. On the ring, the frame sampled on the first rising ``ring_clk`` edge after ``ring_rst_n`` falls is executed and leaves with ``ack``, and frames sampled from the second edge after the fall up to the second edge after release are dropped and have no effect. Each of these edges is one later if the synchronizer goes metastable.
+
+A reset that is low from power-on gives no such edges. The registers behind the ports start unknown, so ``pt_ready``, ``ev_valid``, ``ring_out_valid`` and their data can be 1 or carry any value on the first three rising edges of their clocks, until the port enables close. The front end, the spill path and the next ring node must therefore be held in reset through those edges. The minimum length covers the two synchronizer stages, the cycle between closing the ports and resetting the logic, and three ``ring_clk`` cycles, so that the far side of each handshake sees the reset side return to idle while the reset still holds. Either reset may be asserted at any time, also during a transfer between the clocks, and both may overlap. The core's held configuration is never changed by a ring reset. A ring reset cancels a configuration that the core has not yet taken, so the core keeps the last complete set that it took, never a mix of two sets. Because a write sends the whole set, a write after a ring reset also sends the defaults of the registers that were not written again.
 
 Modes
 -----

@@ -103,7 +103,7 @@ Stage n loads its registers on clock edge n after acceptance. No stage stalls on
 
 The read-to-write distance is D = 11 edges. D is odd, so that points of alternating banks read on one parity of edges and write on the other, and the block takes one point a cycle. Stages can only be added in pairs. A point issued 10 cycles after another of its bucket reads the SRAM before that point's write lands, so its candidate takes that way from the write-back register at edge 4. At 11 cycles the bank slot forbids the read, and from 12 cycles on the SRAM holds the word. The bucket loop is therefore 10 cycles, within the limit of 13, and acceptance to write-back is 13 cycles, within the limit of 16.
 
-Without the hold queue, clustered returns in pairs (A1 A2 B1 B2 ...) would run at two points every 11 cycles, 194 M points/s, below the front end's 250 M points/s. With four entries, up to four second points of a pair wait while first points of other buckets pass, and the same stream runs at about eight points in 11 cycles.
+Without the hold queue, clustered returns in pairs (A1 A2 B1 B2 ...) would run at two points every 11 cycles, 194 M points/s, below the front end's 250 M points/s. With four entries, up to four second points of a pair wait while first points of other buckets pass, and a stream of pairs of points of one bucket (A1 A2 B1 B2 ...), with consecutive pairs on alternating banks, runs at about eight points in 11 cycles.
 
 Memories
 --------
@@ -132,9 +132,9 @@ Clocks and resets
      - 300 / 8 ps
      - west edge
 
-The two clocks are asynchronous. Only the configuration (ring to core) and the counter snapshot (core to ring) cross, each as a held bus qualified by a four-phase handshake whose request and acknowledge pass two-flop synchronizers. The held bus is bounded by a maximum delay shorter than the synchronizer's latency, and its hold check is removed.
+The two clocks are asynchronous. Only the configuration (ring to core) and the counter snapshot (core to ring) cross, each as a held bus qualified by a four-phase handshake whose request and acknowledge pass two-flop synchronizers. The held bus is bounded by a maximum delay shorter than the synchronizer's latency, and its hold check is removed. The ring side also passes ``rst_n`` through a two-flop synchronizer of its own and holds the snapshot at zero while the core is in reset, so that ``STATUS`` and the counters never show a core that has been reset.
 
-Both resets are synchronized on both edges. Every flop behind the synchronizers has a synchronous reset or none, because ASAP7 scan flops have no asynchronous reset. The ports close one cycle before the logic is reset, so a transfer either completes into running logic or not at all.
+Both resets are synchronized on both edges. Every flop behind the synchronizers has a synchronous reset or none, because ASAP7 scan flops have no asynchronous reset. The ports close one cycle before the logic is reset, so a transfer either completes into running logic or not at all. The same enables gate what lies behind the ports. A ring frame is executed only when its port enable lets it leave in the next cycle, and each side of a crossing starts or takes a transfer only while its own ports are open, so nothing that a closed port dropped changes the block.
 
 ``clk`` enters at the north centre, and its port net runs 44 um down to the root, a ``BUFx24`` at the middle of the core. The constraints drive every input, ``clk`` too, from a ``BUFx2``, and the Liberty view gives the pin's load for the top. The root drives a three-level binary trunk of ``BUFx24`` along the long axis. Each of the eight regions (the ring column, the four way channels and three thirds of the centre column) takes a register tap from the last trunk level and a gate tap from the level above it, since below its tap a gated group has the gate and a tree of its own. Every clock gate is cloned into each region that holds at least 16 of its registers. The tree builder works only below the taps, with leaf clusters of 16 within 20 um, and a register left more than 15 um from its leaf buffer is moved to a nearer leaf of its group or given a leaf buffer of its own. The groups are then padded with ``BUFx4`` chains toward the latest group's mean arrival at SS. Placement estimates do not predict the routed wire of the tap nets and trunk levels, so after global route the groups are measured again at SS and FF on the router's parasitics, and the early ones are padded toward the registers' mean, each chain capped so that the paths it launches keep 10 ps of setup. Port registers still early get a buffer of their own.
 
@@ -146,7 +146,7 @@ Each SRAM is clocked by a buffer of its own at its clock pin, fed from the trunk
 
 The scan chains are stitched by location after placement and stitched again by clock group once the tree is built, so that a shift path crosses between groups only where a chain moves on to the next group.
 
-Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes clocks.
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_mode`` is 1, while ``scan_en`` is left free, so that its switching between shift and capture is timed at that period on every scan flop and clock gate. With ``scan_mode`` at 1 the reset pins reach the logic and the port enables directly, so ``shift`` times them as synchronous test inputs from the mean arrival, for setup and hold. In ``func`` they are asynchronous, bounded for setup to their first synchronizer stage and not timed for hold. The flow times the hold paths of ``scan_en``, ``scan_mode`` and the reset pins as well, so that hold repair covers those of ``shift``. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes clocks.
 
 Floorplan
 ---------
