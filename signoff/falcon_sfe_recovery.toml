@@ -95,6 +95,13 @@ reason = "each reset passes a two-flop synchronizer of its own domain on both ed
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset_ring.meta"]
+modes = ["shift"]
+reason = "shift times rst_n against clk, and the ring side's copy of the core reset is a two-flop synchronizer of ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_config_cdc.req", "u_config_cdc.ack", "u_snapshot_cdc.req", "u_snapshot_cdc.ack"]
 reason = "four-phase request and acknowledge of the configuration and snapshot crossings"
 
