@@ -28,7 +28,7 @@ ci-flow: place
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES) --out build/signoff/early
 
-ci: check-constants ci-function ci-flow ci-early
+ci: check-constants check-crossing-window ci-function ci-flow ci-early
 
 # Both levels are judged: the closed database and its Vt recovery, which is
 # the one handed off. The command's verdicts and the project's own checks all

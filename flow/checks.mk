@@ -6,9 +6,9 @@ CHECK_GDS ?= $(CHECK_ODB:.odb=.gds)
 OWN_WORK = build/own
 OPENROAD_TCL = openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: own-checks check-constants check-scan check-four-state check-vt views top-check
+.PHONY: own-checks check-constants check-scan check-four-state check-crossing-window check-vt views top-check
 
-own-checks: check-constants check-scan check-four-state check-vt
+own-checks: check-constants check-scan check-four-state check-crossing-window check-vt
 
 check-constants:
 	$(PYTHON) scripts/prove_constants.py --rtl rtl --work $(OWN_WORK)/constants
@@ -18,6 +18,9 @@ check-scan:
 
 check-four-state:
 	scripts/four_state.sh rtl $(OWN_WORK)/four_state
+
+check-crossing-window:
+	scripts/crossing_window.sh rtl $(OWN_WORK)/crossing_window
 
 check-vt:
 	@mkdir -p $(OWN_WORK) $(FLOW_REPORTS)

@@ -44,6 +44,13 @@ modes = ["func", "shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# With scan_mode at 1 the core reset is a synchronous test input with the
+# scan controls' budget. ring_rst_n falls under the ring ports' budget.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
 [power]
 workload = "test=workload"
 
