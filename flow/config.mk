@@ -116,6 +116,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SFE_ECO_SETUP_MARGIN = 22
 export SFE_ECO_HOLD_MARGIN = 8
 export SFE_ECO_SLEW = 280
+# Port registers later than this after the mean get faster clock cells, 7.5 ps
+# inside the 37.5 ps hand-off margin.
+export SFE_ECO_PORT_LATE = 30
 # Endpoints that swaps leave under the hold margin get up to three BUFx2,
 # the resizer's own hold buffer, and the block is routed again with them.
 export SFE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

@@ -60,9 +60,74 @@ if {$step in {buffers swaps}} {
     dict set before [$inst getName] [$inst getMaster]
   }
 
+  proc sfe_pin_slack {name property} {
+    set value [get_property [sta::find_pin $name] $property]
+    return [expr {[string is double -strict $value] ? $value : 1e9}]
+  }
+
   # FLAVOR SWAPS
   repair_timing -setup -setup_margin $::env(SFE_ECO_SETUP_MARGIN) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+
+  # CLOCK GATE FLAVOR
+  # Flavor swaps change the cells of a path but never the clock gate at its
+  # end. The gates behind ev_ready have their enable 470 ps into the cycle and
+  # a setup of 67 ps in RVT against 37 ps in SLVT at SS. A gate whose enable
+  # is under the setup margin is tried in SLVT and kept when that enable's
+  # slack rises, setup WNS at SS does not fall and hold at both corners stays
+  # above 5 ps, or where it was lower, no lower. A full update confirms the set.
+  set db [ord::get_db]
+  set gate_setup [sta::worst_slack -corner slow -max]
+  set gate_hold {}
+  foreach corner $::env(CORNERS) {
+    dict set gate_hold $corner [expr {min([sta::worst_slack -corner $corner -min], 5.0)}]
+  }
+  set gate_swaps {}
+  foreach inst [$block getInsts] {
+    set old [$inst getMaster]
+    if {![regexp {^(ICG.*_ASAP7_75t_)(R|L)$} [$old getName] -> stem]} continue
+    set enable "[$inst getName]/ENA"
+    set slack [sfe_pin_slack $enable slack_max]
+    if {$slack >= $::env(SFE_ECO_SETUP_MARGIN)} continue
+    set new [$db findMaster ${stem}SL]
+    if {$new eq "NULL"} continue
+    set setup [sta::worst_slack -corner slow -max]
+    $inst swapMaster $new
+    set keep [expr {[sfe_pin_slack $enable slack_max] > $slack && [sta::worst_slack -corner slow -max] >= $setup}]
+    foreach corner $::env(CORNERS) {
+      if {[sta::worst_slack -corner $corner -min] < [dict get $gate_hold $corner]} {
+        set keep 0
+      }
+    }
+    if {$keep} {
+      lappend gate_swaps [list $inst $old [format %.1f $slack]]
+    } else {
+      $inst swapMaster $old
+    }
+  }
+  sta::delays_invalid
+  set held [expr {[sta::worst_slack -corner slow -max] >= $gate_setup}]
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -min] < [dict get $gate_hold $corner]} {
+      set held 0
+    }
+  }
+  if {![llength $gate_swaps]} {
+    puts $report "no clock gate swapped to SLVT"
+  } elseif {$held} {
+    foreach entry $gate_swaps {
+      lassign $entry inst old slack
+      puts $report [format "clock gate %s swapped to SLVT, enable setup %s ps before, %.1f ps after" [$inst getName] \
+        $slack [sfe_pin_slack "[$inst getName]/ENA" slack_max]]
+    }
+  } else {
+    foreach entry $gate_swaps {
+      lassign $entry inst old
+      $inst swapMaster $old
+    }
+    sta::delays_invalid
+    puts $report "[llength $gate_swaps] clock gate swaps undone, since the full update did not confirm them"
+  }
 
   # CLOCK BUFFER FLAVOR
   # A path that flavor swaps cannot close is most often launched from a group
@@ -110,7 +175,6 @@ if {$step in {buffers swaps}} {
     return [list [lindex $pins 0] $data $launch]
   }
 
-  set db [ord::get_db]
   set setup_before [sta::worst_slack -corner slow -max]
   set hold_floor {}
   foreach corner $::env(CORNERS) {
@@ -193,10 +257,6 @@ if {$step in {buffers swaps}} {
     }
     return $worst
   }
-  proc sfe_pin_slack {name property} {
-    set value [get_property [sta::find_pin $name] $property]
-    return [expr {[string is double -strict $value] ? $value : 1e9}]
-  }
   set hold_before [sfe_worst_hold]
   set setup_before [sta::worst_slack -corner slow -max]
 
@@ -277,6 +337,146 @@ if {$step in {buffers swaps}} {
     puts $report "[llength $hold_swaps] hold swaps undone, since the full update did not confirm them"
   } else {
     puts $report "[llength $hold_swaps] cells swapped to a slower flavor for hold"
+  }
+
+  # LATE PORT REGISTERS
+  # The balance pads early groups only, so a group that routing made late
+  # keeps its port registers behind the mean arrival that the port budgets
+  # count from. For each port register more than SFE_ECO_PORT_LATE after the
+  # mean at SS or FF, the clock cells between it and the shared trunk are tried
+  # in SLVT from the register up, one at a time, until it is within that
+  # distance. A swap of a whole balance chain can overshoot, so it is kept when
+  # the register's larger distance from the mean falls, setup WNS at SS stays at
+  # the margin or where it was, and hold at both corners at 5 ps or where it
+  # was. The mean is taken once, since a few swaps barely move it.
+  set port_late $::env(SFE_ECO_PORT_LATE)
+  set skip [::clock_arrival::macros]
+  set port_registers {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock ni {"" NULL} && [get_name $clock] eq "clk" && ![$path is_path_delay]} {
+      dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set clock [get_property $path startpoint_clock]
+    set start [get_property $path startpoint]
+    if {$clock ni {"" NULL} && [get_name $clock] eq "clk" && ![get_property $start is_port] && ![$path is_path_delay]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $start]]/CLK 1
+    }
+  }
+  set port_mean {}
+  dict for {clock pins} [::clock_arrival::latencies $skip] {
+    if {$clock ne "clk"} continue
+    foreach corner {slow fast} {
+      set total 0.0
+      dict for {pin corners} $pins {
+        set total [expr {$total + [dict get $corners $corner]}]
+      }
+      dict set port_mean $corner [expr {$total / [dict size $pins] * 1e12}]
+    }
+  }
+  # A register's arrival less the mean at SS and FF, or nothing for a pin
+  # that the mean leaves out, such as an SRAM's clock.
+  proc sfe_port_lateness {name means} {
+    # The arrivals are read from the path search, which only a slack query
+    # brings up to date after a swap.
+    sta::worst_slack_cmd max
+    set pin [get_pins $name]
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      return {}
+    }
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $found clk]} {
+      return {}
+    }
+    set corners [dict get $found clk]
+    return [list [expr {[dict get $corners slow] * 1e12 - [dict get $means slow]}] \
+      [expr {[dict get $corners fast] * 1e12 - [dict get $means fast]}]]
+  }
+  proc sfe_clock_cells {name} {
+    set cells {}
+    set clock [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    while {$clock ne "NULL"} {
+      set driver [$clock getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[regexp {^clk_(tap|trunk|root)} [$inst getName]]} break
+      lappend cells $inst
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL"} break
+      set clock [$input getNet]
+    }
+    return $cells
+  }
+  set late {}
+  foreach name [dict keys $port_registers] {
+    set lateness [sfe_port_lateness $name $port_mean]
+    if {![llength $lateness]} continue
+    lassign $lateness slow fast
+    if {max($slow, $fast) > $port_late} {
+      dict set late $name [list $slow $fast]
+    }
+  }
+  set port_setup [sta::worst_slack -corner slow -max]
+  set port_hold {}
+  foreach corner $::env(CORNERS) {
+    dict set port_hold $corner [expr {min([sta::worst_slack -corner $corner -min], 5.0)}]
+  }
+  set port_swaps {}
+  dict for {name entry} $late {
+    foreach inst [sfe_clock_cells $name] {
+      lassign [sfe_port_lateness $name $port_mean] slow fast
+      set distance [expr {max(abs($slow), abs($fast))}]
+      if {$distance <= $port_late} break
+      set old [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$old getName] -> stem]} continue
+      set new [$db findMaster ${stem}SL]
+      if {$new eq "NULL"} continue
+      $inst swapMaster $new
+      lassign [sfe_port_lateness $name $port_mean] new_slow new_fast
+      set keep [expr {max(abs($new_slow), abs($new_fast)) < $distance
+        && [sta::worst_slack -corner slow -max] >= min($port_setup, $setup_floor)}]
+      foreach corner $::env(CORNERS) {
+        if {[sta::worst_slack -corner $corner -min] < [dict get $port_hold $corner]} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        lappend port_swaps [list $inst $old]
+      } else {
+        $inst swapMaster $old
+      }
+    }
+  }
+  sta::delays_invalid
+  set held [expr {[sta::worst_slack -corner slow -max] >= min($port_setup, $setup_floor)}]
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -min] < [dict get $port_hold $corner]} {
+      set held 0
+    }
+  }
+  if {!$held} {
+    foreach entry $port_swaps {
+      lassign $entry inst old
+      $inst swapMaster $old
+    }
+    sta::delays_invalid
+    puts $report "[llength $port_swaps] clock cell swaps for late port registers undone, since the full update did not confirm them"
+  } else {
+    puts $report [format "%d port registers more than %.0f ps after the mean (%.1f ps at SS, %.1f ps at FF), %d clock cells swapped to SLVT" \
+      [dict size $late] $port_late [dict get $port_mean slow] [dict get $port_mean fast] [llength $port_swaps]]
+    dict for {name entry} $late {
+      puts $report [format "  %-60s %5.1f / %5.1f ps before, %5.1f / %5.1f ps after" $name {*}$entry \
+        {*}[sfe_port_lateness $name $port_mean]]
+    }
   }
 
   # SLEW BY FLAVOR
