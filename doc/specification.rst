@@ -232,7 +232,7 @@ Budgets
      - release 1.1's run r23 measured 57,406 synthesized cells and 63,293 placed: 56,318 logic cells (clock gate clones included), 3,211 repair buffers (68 of them splitting spread nets after global routing), 1,822 clock buffers and 1,942 hold buffers (3.07%), besides 5,157 taps (release 1.0's r17: 62,856 placed, 1,941 hold buffers)
    * - Vt
      - SLVT at most 35%, RVT at least 30% of cells by count
-     - RVT first, then a recovery after routing that swaps LVT and SLVT cells to a slower flavor in place wherever every path through them, through the drivers of their inputs and through the cells they drive keeps 20 ps of setup at SS and 10 ps of hold at FF, or what the closed database had where that was less (``make recovery``). The cells they drive are watched because the timer gives an output the worst slew over all its inputs, so a slower side input also slows the path through another input. The guard times ``func`` at SS and FF only, so after the swaps each other mode and corner of sign-off (``func`` at TT, ``shift`` at SS, TT and FF) is timed in a session of its own, and swaps on its paths that fall below the closed database's setup or hold figures are undone until a whole pass undoes none. Those sessions read the clock gate's library without the condition on its clock arcs, since with ``scan_en`` held at 1 the timer passes no edge through the conditioned arcs and would leave the gated registers untimed in ``shift``. The 20 ps is 2% of the period, the tolerance of the sign-off record, and hold can fall only through the swapped cells' pin capacitance
+     - RVT first, then a recovery after routing that swaps LVT and SLVT cells to a slower flavor in place wherever every path through them, through the drivers of their inputs and through the cells they drive keeps 20 ps of setup at SS and 10 ps of hold at FF, or what the closed database had where that was less (``make recovery``). The cells they drive are watched because the timer gives an output the worst slew over all its inputs, so a slower side input also slows the path through another input. The guard times ``func`` at SS and FF only, so after the swaps each other mode and corner of sign-off (``func`` at TT, ``shift`` at SS, TT and FF) is timed in a session of its own, and swaps on its paths that fall below the closed database's setup or hold figures are undone until a whole pass undoes none. Those sessions read the clock gate's library without the condition on its clock arcs, since where ``scan_en`` is held at 1 the timer passes no edge through the conditioned arcs and leaves the gated registers untimed. The 20 ps is 2% of the period, the tolerance of the sign-off record, and hold can fall only through the swapped cells' pin capacitance
    * - Static IR drop
      - 2% of the supply on each rail
      - 4 mW for each SRAM while accessed, the workload's activity at the typical corner

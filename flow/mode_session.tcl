@@ -4,12 +4,12 @@ set corner $::env(SFE_CORNER)
 set mode $::env(SFE_MODE)
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# The clock gate's CLK to GCLK arcs hold the condition ENA or SE. With SE held
-# at 1 in shift, the timer then passes no rising edge through the gate and
-# leaves every register behind it untimed; the gated registers' shift paths
-# went missing so (run r16: worst shift hold at SS 45.6 ps, where sign-off
-# reads 18.4 on a gated register). Such a library is read from a run-time
-# copy without the condition, which is deleted once read.
+# The clock gate's CLK to GCLK arcs hold the condition ENA or SE. Where SE is
+# held at 1 the timer passes no rising edge through the gate and leaves every
+# register behind it untimed (run r16, whose shift SDC held scan_en at 1: worst
+# shift hold at SS 45.6 ps, where sign-off read 18.4 on a gated register). The
+# sequential libraries are read from a run-time copy without the condition,
+# deleted once read, so that no session depends on how its mode sets scan_en.
 proc sfe_library {path} {
   if {![string match *SEQ_* $path]} {
     return $path
