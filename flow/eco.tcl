@@ -65,6 +65,24 @@ if {$step in {buffers swaps}} {
     return [expr {[string is double -strict $value] ? $value : 1e9}]
   }
 
+  # Hold floors of the swap steps: 5 ps at each corner, or the worst hold
+  # where it was lower.
+  proc sfe_hold_floors {} {
+    set floors {}
+    foreach corner $::env(CORNERS) {
+      dict set floors $corner [expr {min([sta::worst_slack -corner $corner -min], 5.0)}]
+    }
+    return $floors
+  }
+  proc sfe_hold_kept {floors} {
+    foreach corner $::env(CORNERS) {
+      if {[sta::worst_slack -corner $corner -min] < [dict get $floors $corner]} {
+        return 0
+      }
+    }
+    return 1
+  }
+
   # FLAVOR SWAPS
   repair_timing -setup -setup_margin $::env(SFE_ECO_SETUP_MARGIN) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
@@ -78,10 +96,7 @@ if {$step in {buffers swaps}} {
   # above 5 ps, or where it was lower, no lower. A full update confirms the set.
   set db [ord::get_db]
   set gate_setup [sta::worst_slack -corner slow -max]
-  set gate_hold {}
-  foreach corner $::env(CORNERS) {
-    dict set gate_hold $corner [expr {min([sta::worst_slack -corner $corner -min], 5.0)}]
-  }
+  set gate_hold [sfe_hold_floors]
   set gate_swaps {}
   foreach inst [$block getInsts] {
     set old [$inst getMaster]
@@ -94,10 +109,8 @@ if {$step in {buffers swaps}} {
     set setup [sta::worst_slack -corner slow -max]
     $inst swapMaster $new
     set keep [expr {[sfe_pin_slack $enable slack_max] > $slack && [sta::worst_slack -corner slow -max] >= $setup}]
-    foreach corner $::env(CORNERS) {
-      if {[sta::worst_slack -corner $corner -min] < [dict get $gate_hold $corner]} {
-        set keep 0
-      }
+    if {![sfe_hold_kept $gate_hold]} {
+      set keep 0
     }
     if {$keep} {
       lappend gate_swaps [list $inst $old [format %.1f $slack]]
@@ -107,10 +120,8 @@ if {$step in {buffers swaps}} {
   }
   sta::delays_invalid
   set held [expr {[sta::worst_slack -corner slow -max] >= $gate_setup}]
-  foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -corner $corner -min] < [dict get $gate_hold $corner]} {
-      set held 0
-    }
+  if {![sfe_hold_kept $gate_hold]} {
+    set held 0
   }
   if {![llength $gate_swaps]} {
     puts $report "no clock gate swapped to SLVT"
@@ -176,10 +187,7 @@ if {$step in {buffers swaps}} {
   }
 
   set setup_before [sta::worst_slack -corner slow -max]
-  set hold_floor {}
-  foreach corner $::env(CORNERS) {
-    dict set hold_floor $corner [expr {min([sta::worst_slack -corner $corner -min], 5.0)}]
-  }
+  set hold_floor [sfe_hold_floors]
 
   # Paths are gone once a swap updates the timing, so the buffers are listed first.
   set candidates {}
@@ -201,10 +209,8 @@ if {$step in {buffers swaps}} {
     set setup [sta::worst_slack -corner slow -max]
     $inst swapMaster $new
     set keep [expr {[sta::worst_slack -corner slow -max] > $setup}]
-    foreach corner $::env(CORNERS) {
-      if {[sta::worst_slack -corner $corner -min] < [dict get $hold_floor $corner]} {
-        set keep 0
-      }
+    if {![sfe_hold_kept $hold_floor]} {
+      set keep 0
     }
     if {$keep} {
       lappend clock_swaps [list $inst $old]
@@ -219,10 +225,8 @@ if {$step in {buffers swaps}} {
   } elseif {[sta::worst_slack -corner slow -max] <= $setup_before} {
     set held 0
   }
-  foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -corner $corner -min] < [dict get $hold_floor $corner]} {
-      set held 0
-    }
+  if {![sfe_hold_kept $hold_floor]} {
+    set held 0
   }
   if {!$held} {
     foreach entry $clock_swaps {
@@ -426,10 +430,7 @@ if {$step in {buffers swaps}} {
     }
   }
   set port_setup [sta::worst_slack -corner slow -max]
-  set port_hold {}
-  foreach corner $::env(CORNERS) {
-    dict set port_hold $corner [expr {min([sta::worst_slack -corner $corner -min], 5.0)}]
-  }
+  set port_hold [sfe_hold_floors]
   set port_swaps {}
   dict for {name entry} $late {
     foreach inst [sfe_clock_cells $name] {
@@ -444,10 +445,8 @@ if {$step in {buffers swaps}} {
       lassign [sfe_port_lateness $name $port_mean] new_slow new_fast
       set keep [expr {max(abs($new_slow), abs($new_fast)) < $distance
         && [sta::worst_slack -corner slow -max] >= min($port_setup, $setup_floor)}]
-      foreach corner $::env(CORNERS) {
-        if {[sta::worst_slack -corner $corner -min] < [dict get $port_hold $corner]} {
-          set keep 0
-        }
+      if {![sfe_hold_kept $port_hold]} {
+        set keep 0
       }
       if {$keep} {
         lappend port_swaps [list $inst $old]
@@ -458,10 +457,8 @@ if {$step in {buffers swaps}} {
   }
   sta::delays_invalid
   set held [expr {[sta::worst_slack -corner slow -max] >= min($port_setup, $setup_floor)}]
-  foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -corner $corner -min] < [dict get $port_hold $corner]} {
-      set held 0
-    }
+  if {![sfe_hold_kept $port_hold]} {
+    set held 0
   }
   if {!$held} {
     foreach entry $port_swaps {
