@@ -119,6 +119,9 @@ export SFE_ECO_SLEW = 280
 # Port registers later than this after the mean get faster clock cells, 7.5 ps
 # inside the 37.5 ps hand-off margin.
 export SFE_ECO_PORT_LATE = 30
+# The trunk gets faster flavors where the registers' mean at SS is over this,
+# 10 ps inside the insertion goal.
+export SFE_ECO_INSERTION = 524
 # Endpoints that swaps leave under the hold margin get up to three BUFx2,
 # the resizer's own hold buffer, and the block is routed again with them.
 export SFE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

@@ -343,6 +343,68 @@ if {$step in {buffers swaps}} {
     puts $report "[llength $hold_swaps] cells swapped to a slower flavor for hold"
   }
 
+  # INSERTION
+  # The trunk's wire sets most of the insertion, and the trunk's BUFx24 drive
+  # that wire. Where the registers' mean arrival at SS is over
+  # SFE_ECO_INSERTION, the trunk is tried one level at a time from the root
+  # down in the next faster flavor, a whole level at once so that its branches
+  # stay even. A level is kept when the mean falls, setup WNS at SS stays at
+  # the margin or where it was, and hold at both corners at 5 ps or where it
+  # was.
+  set skip [::clock_arrival::macros]
+  proc sfe_register_mean {corner skip} {
+    dict for {clock pins} [::clock_arrival::latencies $skip] {
+      if {$clock ne "clk"} continue
+      set total 0.0
+      dict for {pin corners} $pins {
+        set total [expr {$total + [dict get $corners $corner]}]
+      }
+      return [expr {$total / [dict size $pins] * 1e12}]
+    }
+    error "no register of clk"
+  }
+  set insertion_max $::env(SFE_ECO_INSERTION)
+  set insertion_before [sfe_register_mean slow $skip]
+  set mean $insertion_before
+  set trunk_setup [sta::worst_slack -corner slow -max]
+  set trunk_hold [sfe_hold_floors]
+  set trunk_swaps {}
+  foreach level {clk_root clk_trunk_1_* clk_trunk_2_* clk_tap_*} {
+    foreach flavor {L SL} {
+      if {$mean <= $insertion_max} break
+      set swapped {}
+      foreach inst [$block getInsts] {
+        if {![string match $level [$inst getName]]} continue
+        set old [$inst getMaster]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$old getName] -> stem vt]} continue
+        if {$vt eq $flavor} continue
+        set new [$db findMaster ${stem}$flavor]
+        if {$new eq "NULL"} continue
+        $inst swapMaster $new
+        lappend swapped [list $inst $old]
+      }
+      if {![llength $swapped]} continue
+      set new_mean [sfe_register_mean slow $skip]
+      if {$new_mean < $mean && [sta::worst_slack -corner slow -max] >= min($trunk_setup, $setup_floor)
+          && [sfe_hold_kept $trunk_hold]} {
+        set mean $new_mean
+        lappend trunk_swaps [list $level $flavor [llength $swapped]]
+      } else {
+        foreach entry $swapped {
+          lassign $entry inst old
+          $inst swapMaster $old
+        }
+      }
+    }
+  }
+  sta::delays_invalid
+  if {$insertion_before <= $insertion_max} {
+    puts $report [format "registers' mean %.1f ps at SS, within %.0f ps, trunk kept" $insertion_before $insertion_max]
+  } else {
+    puts $report [format "registers' mean %.1f ps at SS before, %.1f ps after, trunk levels swapped: %s" \
+      $insertion_before [sfe_register_mean slow $skip] [expr {[llength $trunk_swaps] ? $trunk_swaps : "none"}]]
+  }
+
   # LATE PORT REGISTERS
   # The balance pads early groups only, so a group that routing made late
   # keeps its port registers behind the mean arrival that the port budgets
@@ -354,7 +416,6 @@ if {$step in {buffers swaps}} {
   # the margin or where it was, and hold at both corners at 5 ps or where it
   # was. The mean is taken once, since a few swaps barely move it.
   set port_late $::env(SFE_ECO_PORT_LATE)
-  set skip [::clock_arrival::macros]
   set port_registers {}
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
       -group_path_count 1000000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
