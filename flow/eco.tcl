@@ -83,6 +83,8 @@ if {$step in {buffers swaps}} {
     return 1
   }
 
+  set setup_floor $::env(SFE_ECO_SETUP_MARGIN)
+
   # FLAVOR SWAPS
   repair_timing -setup -setup_margin $::env(SFE_ECO_SETUP_MARGIN) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
@@ -140,209 +142,6 @@ if {$step in {buffers swaps}} {
     puts $report "[llength $gate_swaps] clock gate swaps undone, since the full update did not confirm them"
   }
 
-  # CLOCK BUFFER FLAVOR
-  # A path that flavor swaps cannot close is most often launched from a group
-  # that the balance delayed. Its balance buffers are tried one at a time in
-  # SLVT, which moves the launch earlier without a new cell or wire. A swap is
-  # kept when setup WNS at SS improves and hold at both corners stays above
-  # 5 ps, or where it was lower, no lower. The running worst slack can go stale over
-  # swaps and swaps back, so the result is timed again in full and dropped
-  # if it is not better.
-  proc sfe_clock_balance {start} {
-    set found {}
-    set iterm [sta::sta_to_db_pin $start]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      return $found
-    }
-    set clock [[$iterm getInst] findITerm CLK]
-    while {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-      set driver [[$clock getNet] getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      if {[string match clk_balance_* [$inst getName]]} {
-        lappend found $inst
-      }
-      set clock [$inst findITerm A]
-      if {$clock eq "NULL"} {
-        set clock [$inst findITerm CLK]
-      }
-    }
-    return $found
-  }
-
-  # A path's pins run from its endpoint back to its clock source. The data
-  # part ends at the launching flop's clock pin, or at an input port.
-  proc sfe_path_parts {path_end} {
-    set pins [[$path_end path] pins]
-    set data {}
-    set launch ""
-    foreach pin [lrange $pins 1 end] {
-      if {[get_property $pin direction] eq "input" && [string match */CLK [get_full_name $pin]]} {
-        set launch $pin
-        break
-      }
-      lappend data $pin
-    }
-    return [list [lindex $pins 0] $data $launch]
-  }
-
-  set setup_before [sta::worst_slack -corner slow -max]
-  set hold_floor [sfe_hold_floors]
-
-  # Paths are gone once a swap updates the timing, so the buffers are listed first.
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-    set launch [lindex [sfe_path_parts $path_end] 2]
-    if {$launch eq ""} continue
-    foreach inst [sfe_clock_balance $launch] {
-      if {[lsearch -exact $candidates $inst] < 0} {
-        lappend candidates $inst
-      }
-    }
-  }
-  set clock_swaps {}
-  foreach inst $candidates {
-    set old [$inst getMaster]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$old getName] -> stem]} continue
-    set new [$db findMaster ${stem}SL]
-    if {$new eq "NULL"} continue
-    set setup [sta::worst_slack -corner slow -max]
-    $inst swapMaster $new
-    set keep [expr {[sta::worst_slack -corner slow -max] > $setup}]
-    if {![sfe_hold_kept $hold_floor]} {
-      set keep 0
-    }
-    if {$keep} {
-      lappend clock_swaps [list $inst $old]
-    } else {
-      $inst swapMaster $old
-    }
-  }
-  sta::delays_invalid
-  set held 1
-  if {![llength $clock_swaps]} {
-    # Nothing was swapped, so there is nothing for the full update to confirm.
-  } elseif {[sta::worst_slack -corner slow -max] <= $setup_before} {
-    set held 0
-  }
-  if {![sfe_hold_kept $hold_floor]} {
-    set held 0
-  }
-  if {!$held} {
-    foreach entry $clock_swaps {
-      lassign $entry inst old
-      $inst swapMaster $old
-    }
-    sta::delays_invalid
-  }
-  if {![llength $clock_swaps]} {
-    puts $report "no balance buffer swapped to SLVT"
-  } elseif {$held} {
-    puts $report "[llength $clock_swaps] balance buffers swapped to SLVT"
-  } else {
-    puts $report "[llength $clock_swaps] balance buffer swaps undone, since the full update did not confirm them"
-  }
-
-  # HOLD BY FLAVOR
-  # Detailed routing left five hold misses at FF in r13, to -3.0 ps, where
-  # global route had +15 ps. Each endpoint under SFE_ECO_HOLD_MARGIN at either
-  # corner has the cells of its shortest path tried in the next slower flavor,
-  # from the endpoint back, one at a time. A swap is kept when the endpoint's
-  # hold improves and the setup slack through the cell stays above
-  # SFE_ECO_SETUP_MARGIN or what it was. A full update then confirms the set.
-  # The worst of r13 ran through RVT cells only, from a group whose clock
-  # arrived 83 ps ahead of the capturing group's at FF.
-  set hold_margin $::env(SFE_ECO_HOLD_MARGIN)
-  set setup_floor $::env(SFE_ECO_SETUP_MARGIN)
-  proc sfe_worst_hold {} {
-    set worst 1e9
-    foreach corner $::env(CORNERS) {
-      set worst [expr {min($worst, [sta::worst_slack -corner $corner -min])}]
-    }
-    return $worst
-  }
-  set hold_before [sfe_worst_hold]
-  set setup_before [sta::worst_slack -corner slow -max]
-
-  # Paths are gone once a swap updates the timing, so cells are listed first.
-  set misses {}
-  foreach corner $::env(CORNERS) {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
-      lassign [sfe_path_parts $path_end] end_pin data
-      set end_iterm [sta::sta_to_db_pin $end_pin]
-      if {$end_iterm eq "NULL" || $end_iterm eq ""} continue
-      set endpoint "[[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]"
-      if {[dict exists $misses $endpoint]} continue
-      set cells {}
-      foreach pin $data {
-        if {[get_property $pin direction] ne "output"} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} continue
-        lappend cells [$iterm getInst]
-      }
-      dict set misses $endpoint [list $cells [sfe_clock_balance $end_pin]]
-    }
-  }
-
-  set hold_swaps {}
-  dict for {endpoint entry} $misses {
-    lassign $entry cells balance
-    foreach inst $cells {
-      if {[sfe_pin_slack $endpoint slack_min] >= $hold_margin} break
-      set old [$inst getMaster]
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$old getName] -> stem vt]} continue
-      set new [$db findMaster ${stem}[expr {$vt eq "SL" ? "L" : "R"}]]
-      if {$new eq "NULL"} continue
-      set outputs [lmap iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        string cat [$inst getName] / [[$iterm getMTerm] getName]
-      }]
-      set hold [sfe_pin_slack $endpoint slack_min]
-      set setup [tcl::mathfunc::min {*}[lmap name $outputs {sfe_pin_slack $name slack_max}]]
-      $inst swapMaster $new
-      set new_setup [tcl::mathfunc::min {*}[lmap name $outputs {sfe_pin_slack $name slack_max}]]
-      if {[sfe_pin_slack $endpoint slack_min] > $hold && $new_setup >= min($setup, $setup_floor)} {
-        lappend hold_swaps [list $inst $old]
-      } else {
-        $inst swapMaster $old
-      }
-    }
-
-    # Paths of RVT cells only are left to the capture clock. A faster balance
-    # buffer ahead of the capturing group moves its edge earlier, which the
-    # group's own launch paths must afford in hold and its capture paths in
-    # setup.
-    foreach inst $balance {
-      if {[sfe_pin_slack $endpoint slack_min] >= $hold_margin} break
-      set old [$inst getMaster]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$old getName] -> stem]} continue
-      set new [$db findMaster ${stem}SL]
-      if {$new eq "NULL"} continue
-      set hold [sfe_pin_slack $endpoint slack_min]
-      set worst_hold [sfe_worst_hold]
-      $inst swapMaster $new
-      if {[sfe_pin_slack $endpoint slack_min] > $hold && [sfe_worst_hold] >= min($worst_hold, $hold)
-          && [sta::worst_slack -corner slow -max] >= min($setup_before, $setup_floor)} {
-        lappend hold_swaps [list $inst $old]
-      } else {
-        $inst swapMaster $old
-      }
-    }
-  }
-  sta::delays_invalid
-  if {![llength $hold_swaps]} {
-    puts $report "no cell swapped to a slower flavor for hold"
-  } elseif {[sfe_worst_hold] <= $hold_before || [sta::worst_slack -corner slow -max] < min($setup_before, $setup_floor)} {
-    foreach entry $hold_swaps {
-      lassign $entry inst old
-      $inst swapMaster $old
-    }
-    sta::delays_invalid
-    puts $report "[llength $hold_swaps] hold swaps undone, since the full update did not confirm them"
-  } else {
-    puts $report "[llength $hold_swaps] cells swapped to a slower flavor for hold"
-  }
-
   # INSERTION
   # The trunk's wire sets most of the insertion, and the trunk's BUFx24 drive
   # that wire. Where the registers' mean arrival at SS is over
@@ -350,7 +149,8 @@ if {$step in {buffers swaps}} {
   # down in the next faster flavor, a whole level at once so that its branches
   # stay even. A level is kept when the mean falls, setup WNS at SS stays at
   # the margin or where it was, and hold at both corners at 5 ps or where it
-  # was.
+  # was. This step and the next move clock arrivals, so they come before the
+  # balance buffer and hold steps.
   set skip [::clock_arrival::macros]
   proc sfe_register_mean {corner skip} {
     dict for {clock pins} [::clock_arrival::latencies $skip] {
@@ -535,6 +335,208 @@ if {$step in {buffers swaps}} {
       puts $report [format "  %-60s %5.1f / %5.1f ps before, %5.1f / %5.1f ps after" $name {*}$entry \
         {*}[sfe_port_lateness $name $port_mean]]
     }
+  }
+
+  # CLOCK BUFFER FLAVOR
+  # A path that flavor swaps cannot close is most often launched from a group
+  # that the balance delayed. Its balance buffers are tried one at a time in
+  # SLVT, which moves the launch earlier without a new cell or wire. A swap is
+  # kept when setup WNS at SS improves and hold at both corners stays above
+  # 5 ps, or where it was lower, no lower. The running worst slack can go stale over
+  # swaps and swaps back, so the result is timed again in full and dropped
+  # if it is not better.
+  proc sfe_clock_balance {start} {
+    set found {}
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      return $found
+    }
+    set clock [[$iterm getInst] findITerm CLK]
+    while {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match clk_balance_* [$inst getName]]} {
+        lappend found $inst
+      }
+      set clock [$inst findITerm A]
+      if {$clock eq "NULL"} {
+        set clock [$inst findITerm CLK]
+      }
+    }
+    return $found
+  }
+
+  # A path's pins run from its endpoint back to its clock source. The data
+  # part ends at the launching flop's clock pin, or at an input port.
+  proc sfe_path_parts {path_end} {
+    set pins [[$path_end path] pins]
+    set data {}
+    set launch ""
+    foreach pin [lrange $pins 1 end] {
+      if {[get_property $pin direction] eq "input" && [string match */CLK [get_full_name $pin]]} {
+        set launch $pin
+        break
+      }
+      lappend data $pin
+    }
+    return [list [lindex $pins 0] $data $launch]
+  }
+
+  set setup_before [sta::worst_slack -corner slow -max]
+  set hold_floor [sfe_hold_floors]
+
+  # Paths are gone once a swap updates the timing, so the buffers are listed first.
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    set launch [lindex [sfe_path_parts $path_end] 2]
+    if {$launch eq ""} continue
+    foreach inst [sfe_clock_balance $launch] {
+      if {[lsearch -exact $candidates $inst] < 0} {
+        lappend candidates $inst
+      }
+    }
+  }
+  set clock_swaps {}
+  foreach inst $candidates {
+    set old [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$old getName] -> stem]} continue
+    set new [$db findMaster ${stem}SL]
+    if {$new eq "NULL"} continue
+    set setup [sta::worst_slack -corner slow -max]
+    $inst swapMaster $new
+    set keep [expr {[sta::worst_slack -corner slow -max] > $setup}]
+    if {![sfe_hold_kept $hold_floor]} {
+      set keep 0
+    }
+    if {$keep} {
+      lappend clock_swaps [list $inst $old]
+    } else {
+      $inst swapMaster $old
+    }
+  }
+  sta::delays_invalid
+  set held 1
+  if {![llength $clock_swaps]} {
+    # Nothing was swapped, so there is nothing for the full update to confirm.
+  } elseif {[sta::worst_slack -corner slow -max] <= $setup_before} {
+    set held 0
+  }
+  if {![sfe_hold_kept $hold_floor]} {
+    set held 0
+  }
+  if {!$held} {
+    foreach entry $clock_swaps {
+      lassign $entry inst old
+      $inst swapMaster $old
+    }
+    sta::delays_invalid
+  }
+  if {![llength $clock_swaps]} {
+    puts $report "no balance buffer swapped to SLVT"
+  } elseif {$held} {
+    puts $report "[llength $clock_swaps] balance buffers swapped to SLVT"
+  } else {
+    puts $report "[llength $clock_swaps] balance buffer swaps undone, since the full update did not confirm them"
+  }
+
+  # HOLD BY FLAVOR
+  # Detailed routing left five hold misses at FF in r13, to -3.0 ps, where
+  # global route had +15 ps. Each endpoint under SFE_ECO_HOLD_MARGIN at either
+  # corner has the cells of its shortest path tried in the next slower flavor,
+  # from the endpoint back, one at a time. A swap is kept when the endpoint's
+  # hold improves and the setup slack through the cell stays above
+  # SFE_ECO_SETUP_MARGIN or what it was. A full update then confirms the set.
+  # The worst of r13 ran through RVT cells only, from a group whose clock
+  # arrived 83 ps ahead of the capturing group's at FF.
+  set hold_margin $::env(SFE_ECO_HOLD_MARGIN)
+  proc sfe_worst_hold {} {
+    set worst 1e9
+    foreach corner $::env(CORNERS) {
+      set worst [expr {min($worst, [sta::worst_slack -corner $corner -min])}]
+    }
+    return $worst
+  }
+  set hold_before [sfe_worst_hold]
+  set setup_before [sta::worst_slack -corner slow -max]
+
+  # Paths are gone once a swap updates the timing, so cells are listed first.
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+      lassign [sfe_path_parts $path_end] end_pin data
+      set end_iterm [sta::sta_to_db_pin $end_pin]
+      if {$end_iterm eq "NULL" || $end_iterm eq ""} continue
+      set endpoint "[[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]"
+      if {[dict exists $misses $endpoint]} continue
+      set cells {}
+      foreach pin $data {
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        lappend cells [$iterm getInst]
+      }
+      dict set misses $endpoint [list $cells [sfe_clock_balance $end_pin]]
+    }
+  }
+
+  set hold_swaps {}
+  dict for {endpoint entry} $misses {
+    lassign $entry cells balance
+    foreach inst $cells {
+      if {[sfe_pin_slack $endpoint slack_min] >= $hold_margin} break
+      set old [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$old getName] -> stem vt]} continue
+      set new [$db findMaster ${stem}[expr {$vt eq "SL" ? "L" : "R"}]]
+      if {$new eq "NULL"} continue
+      set outputs [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        string cat [$inst getName] / [[$iterm getMTerm] getName]
+      }]
+      set hold [sfe_pin_slack $endpoint slack_min]
+      set setup [tcl::mathfunc::min {*}[lmap name $outputs {sfe_pin_slack $name slack_max}]]
+      $inst swapMaster $new
+      set new_setup [tcl::mathfunc::min {*}[lmap name $outputs {sfe_pin_slack $name slack_max}]]
+      if {[sfe_pin_slack $endpoint slack_min] > $hold && $new_setup >= min($setup, $setup_floor)} {
+        lappend hold_swaps [list $inst $old]
+      } else {
+        $inst swapMaster $old
+      }
+    }
+
+    # Paths of RVT cells only are left to the capture clock. A faster balance
+    # buffer ahead of the capturing group moves its edge earlier, which the
+    # group's own launch paths must afford in hold and its capture paths in
+    # setup.
+    foreach inst $balance {
+      if {[sfe_pin_slack $endpoint slack_min] >= $hold_margin} break
+      set old [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$old getName] -> stem]} continue
+      set new [$db findMaster ${stem}SL]
+      if {$new eq "NULL"} continue
+      set hold [sfe_pin_slack $endpoint slack_min]
+      set worst_hold [sfe_worst_hold]
+      $inst swapMaster $new
+      if {[sfe_pin_slack $endpoint slack_min] > $hold && [sfe_worst_hold] >= min($worst_hold, $hold)
+          && [sta::worst_slack -corner slow -max] >= min($setup_before, $setup_floor)} {
+        lappend hold_swaps [list $inst $old]
+      } else {
+        $inst swapMaster $old
+      }
+    }
+  }
+  sta::delays_invalid
+  if {![llength $hold_swaps]} {
+    puts $report "no cell swapped to a slower flavor for hold"
+  } elseif {[sfe_worst_hold] <= $hold_before || [sta::worst_slack -corner slow -max] < min($setup_before, $setup_floor)} {
+    foreach entry $hold_swaps {
+      lassign $entry inst old
+      $inst swapMaster $old
+    }
+    sta::delays_invalid
+    puts $report "[llength $hold_swaps] hold swaps undone, since the full update did not confirm them"
+  } else {
+    puts $report "[llength $hold_swaps] cells swapped to a slower flavor for hold"
   }
 
   # SLEW BY FLAVOR
