@@ -1,5 +1,11 @@
+# The placed database is read without the flow's written SDC, whose test
+# controls and reset pins carry flow-only exceptions, so that each mode is
+# checked under its own sign-off constraints alone.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set mode $::env(SFE_CHECK_MODE)
 set failures {}
 set block [ord::get_db_block]
@@ -81,13 +87,6 @@ report_checks -unconstrained -path_delay max -group_path_count 5 \
 report_worst_slack -max -digits 1 >> $::env(REPORTS_DIR)/3_place_timing_$mode.rpt
 report_tns -digits 1 >> $::env(REPORTS_DIR)/3_place_timing_$mode.rpt
 utl::info FLW 930 "$mode placed worst setup slack [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would
-# leave every gated register untimed in shift. This check frees scan_en instead,
-# which times both the shift and the capture paths.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
