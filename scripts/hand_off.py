@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 SLEW_MAX_PS = 288.0
+PORT_SKEW_MAX_PS = 37.5
 HOLD_BUFFER_SHARE_MAX = 0.05
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
@@ -16,11 +17,15 @@ class Missing(Exception):
     pass
 
 
-def figures(level):
+def report(level):
     path = level / "report.json"
     if not path.is_file():
         raise Missing(f"no sign-off report at {path}")
-    return json.loads(path.read_text())["figures"]
+    return json.loads(path.read_text())
+
+
+def figures(level):
+    return report(level)["figures"]
 
 
 def figure(values, name, level):
@@ -45,6 +50,26 @@ def worst_slew(level):
             pin, slew = rows[0][0], float(rows[0][2]) * 1000.0
             if worst is None or slew > worst[0]:
                 worst = (slew, pin, mode, corner)
+    return worst
+
+
+# PORT REGISTERS IN FUNC
+# The clocks check gives each mode, corner and clock its port registers'
+# largest distance from the mean arrival, as "0.023085 ns (at most ...".
+def port_skew(level):
+    items = {item["name"]: item["text"] for item in report(level)["checks"].get("clocks", {}).get("items", [])}
+    worst = None
+    for corner in CORNERS:
+        for clock in ("clk", "ring_clk"):
+            name = f"port_skew/func/{corner}/{clock}"
+            if name not in items:
+                raise Missing(f"{level} has no clocks item {name}")
+            match = re.match(r"^(\d+\.\d+) ns ", items[name])
+            if not match:
+                raise Missing(f"unread clocks item {name}: {items[name]}")
+            skew = float(match.group(1)) * 1000.0
+            if worst is None or skew > worst[0]:
+                worst = (skew, corner, clock)
     return worst
 
 
@@ -74,6 +99,11 @@ def main():
             rows.append((f"worst slew, {label}", f"{slew:.1f} ps at {pin} ({mode} {corner})", f"<= {SLEW_MAX_PS:.0f} ps"))
             if slew > SLEW_MAX_PS:
                 misses.append(f"{label} slew {slew:.1f} ps")
+            skew, corner, clock = port_skew(level)
+            rows.append((f"port registers in func, {label}", f"{skew:.1f} ps from the mean ({clock} {corner})",
+                         f"<= {PORT_SKEW_MAX_PS:.1f} ps"))
+            if skew > PORT_SKEW_MAX_PS:
+                misses.append(f"{label} port registers {skew:.1f} ps from the mean in func")
             buffers = hold_buffers(level)
             placed = figure(values, "placed_cells", label)
             share = buffers / placed
@@ -87,7 +117,7 @@ def main():
                      f"{recovered_power:.10f} against {closed_power:.10f} mW", "no higher"))
         if recovered_power > closed_power:
             misses.append(f"clock power {1e9 * (recovered_power - closed_power):.1f} pW above the closed database")
-        for name in ("setup_slack_ns", "hold_slack_ns", "port_skew_ns", "clock_latency_ns"):
+        for name in ("setup_slack_ns", "hold_slack_ns", "clock_latency_ns"):
             rows.append((name, f"closed {figure(closed, name, 'closed'):.4f}, recovered {figure(recovered, name, 'recovered'):.4f}",
                          "sign-off goal"))
     except Missing as error:

@@ -44,10 +44,13 @@ workload = "test=workload"
 # HAND-OFF MARGINS
 # A top that extracts the block in its own context, or a small ECO at
 # integration, must not take a figure past its bar. Setup keeps 2% of the
-# period at SS, hold 5 ps at FF, the port registers 80% of the 46.9 ps
-# budget. The insertion of clk at SS is held to the latest clock group's own
-# arrival without its balance chain, 524 ps on the global route of the chosen
-# trunk, plus 10 ps for the balance (see the specification).
+# period at SS and hold 5 ps at FF. The insertion of clk at SS is held to the
+# latest clock group's own arrival without its balance chain, 524 ps on the
+# global route of the chosen trunk, plus 10 ps for the balance (see the
+# specification). The port registers keep 80% of the 46.9 ps budget of func;
+# scripts/hand_off.py checks that per mode, because port_skew_ns also counts
+# shift, where rst_n reaches every register through the reset bypass and the
+# budget is 500 ps.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.019
@@ -55,10 +58,6 @@ min = 0.019
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
-
-[[goal]]
-figure = "port_skew_ns"
-max = 0.0375
 
 [[goal]]
 figure = "clock_latency_ns"
