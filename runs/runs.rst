@@ -286,3 +286,13 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - 0; release 1.1
      - 9,803.7 (63,293 placed)
      - r23_final.rst
+   * - r24
+     - c73ad52 (clean checkout of c73ad52 to detailed routing, then bd91c12 in the same build)
+     - synthesis to GDS, ECO with its clock steps, Vt recovery, sign-off of both levels, own checks, record, release, views
+     - +31.1 (+2.5 at global route, +10.5 before the ECO; recovered +31.1)
+     - 0
+     - +8.1 FF (-1.7 before the ECO; recovered +8.4)
+     - 0
+     - 0; release 1.2
+     - 10,002.8 (65,140 placed)
+     - r24_final.rst

@@ -2,104 +2,97 @@
 
 Falcon-SFE is the surfel map fusion engine of a lidar SLAM SoC. It takes map-frame points on a 112-bit valid/ready stream, hashes each to one of 512 buckets in two banks, tests the bucket's four ways in parallel, fuses the point into the nearest matching surfel or writes it as a new one, and sends displaced surfels on a 128-bit eviction stream. It is one flat ASAP7 block, `falcon_sfe`, at 938 ps (1.066 GHz) with eight 256x128 SRAMs, built with OpenROAD-flow-scripts and the project's own hooks.
 
-![Routed layout after Vt recovery, run r23](runs/r23_final.png)
+![Routed layout after Vt recovery, run r24](runs/r24_final.png)
 
-Routed and filled layout of run r23 (release 1.1) after Vt recovery, the database that is handed off: SRAM pairs in purple with their channels between them, the centre column in the middle and the ring column on the west edge.
+Routed and filled layout of run r24 (release 1.2) after Vt recovery, the database that is handed off: SRAM pairs in purple with their channels between them, the centre column in the middle and the ring column on the west edge.
 
 ## Status
 
-Release 1.1 is the design at commit d7e0b36. Run r23 started from a clean checkout of that commit with `build/` linked to a new, empty folder, and one `make signoff NUM_CORES=12` built synthesis, floorplan, placement, the clock tree, global and detailed routing, the ECO, the GDS and the Vt recovery from the committed files in 177 minutes, without a stop or a change to the checkout. Both levels, `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), gave SIGNOFF OPEN with only `record` open, since `runs/signoff.csv` still held release 1.0's figures, and the project's own checks and `scripts/hand_off.py` passed. `signoff run --record` then wrote r23's figures into `runs/signoff.csv`, its pending row was removed, and `signoff run --release` gave SIGNOFF PASS on both levels. `make views` and `make top-check` ran on the recovered database (`runs/r23_final.rst`). Release 1.0 (commit 9fa64ca, run r17, `runs/r17_final.rst`) stays buildable from its commit.
+Release 1.2 is the design at commit 53705ca, laid out by run r24 (`runs/r24_final.rst`). Its RTL and constraints are those of commit c73ad52, which mend two reset faults that the bench's `reset_ring` and `reset_core` runs found and time `scan_en` and the test-mode resets in `shift`. Run r24 started from a clean checkout of c73ad52 with `build/` linked to a new, empty folder and ran `make signoff NUM_CORES=12` through detailed routing. Its global route and routed database fell short of the setup, insertion and port-register margins, so the ECO got three flavor-swap steps (clock gates with a short enable, the trunk where the insertion is over its goal, late port registers) and the run was stopped as its ECO began. `make signoff NUM_CORES=12` at commit bd91c12 in the same build then found every stage up to detailed routing current by its content stamp and ran the ECO, fill, GDS, the Vt recovery, both sign-off levels and the project's own checks. No input of the stages before the ECO differs between c73ad52 and 53705ca, and no input of the ECO and later stages between bd91c12 and 53705ca, so a clean `make signoff NUM_CORES=12` of 53705ca should build the same database; that clean run was not made.
 
-Release 1.1 is a physical revision of release 1.0, with the same RTL, outline, pins and limits and margin at the points where release 1.0 sat at its bars:
+Both levels, `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), then failed only on `record` (which still held release 1.1's figures), on the pending rows of the gate-level `reset_ring` and `reset_core` runs, under which nothing failed any more, and on the port-register goal, which counted `shift`, where `rst_n` now reaches every register as a timed test input (68.4 ps against the 500 ps of that mode). The margin of 37.5 ps is now checked in `func` by `scripts/hand_off.py` (24.7 ps) and not by a sign-off goal of every mode. In a checkout of 53705ca with `build/` linked to r24's, `signoff run --record` wrote r24's figures into `runs/signoff.csv` for both levels, the pending row of the one-bank rate was removed, and `signoff run --release` gave SIGNOFF PASS on both levels. `make views` and `make top-check` ran on the recovered database. Release 1.1 (commit d7e0b36, run r23, `runs/r23_final.rst`) and release 1.0 (commit 9fa64ca, run r17) stay buildable from their commits.
 
-| Figure | Release 1.0 (r17) | r21 | Release 1.1 (r23), closed / recovered | Target for 1.1 | Met in r23 |
-|---|---|---|---|---|---|
-| Setup at SS, `func` | +8.1 / +8.3 ps | +24.5 / +25.2 ps | +31.9 / +31.9 ps | at least +19 ps | yes |
-| Hold at FF, both modes | +1.4 ps | +8.8 ps | +10.6 / +10.6 ps | at least +5 ps | yes |
-| Hold at SS / TT | +18.4 / +12.0 ps | +27.2 / +15.9 ps | +11.1 / +14.9 ps (recovered +21.3 / +19.7) | at least 0 | yes |
-| Worst slew on a signal pin | 319.6 ps | 274.8 ps | 278.7 / 278.7 ps | at most 288 ps | yes |
-| Port registers from the mean arrival of `clk`, SS / TT / FF | 44.4 ps (SS) | 28.1 / 20.4 / 18.7 ps | 20.5 / 21.7 / 21.4 ps | at most 37.5 ps | yes |
-| Clock insertion of `clk` at SS | 536 ps | 533.8 ps | 497.4 / 497.4 ps | at most 534 ps (aim 470 ps) | yes (aim not reached) |
-| Hold buffers | 3.1% | 2,217 (3.49%) | 1,942 (3.07%) | at most 5% | yes |
-| Clock power after recovery | 9.8 nW over the closed database | equal | equal (7.3162771852 mW) | no higher | yes |
-| Liberty views against the flat block, every port arc at SS and FF | up to 127 ps | 0.1 ps | 0.1 ps (recovered) | within 10 ps | yes |
+Against release 1.1:
 
-The insertion aim of 470 ps at SS was not reached. Four attempts were judged at global route (`runs/r19_trial.rst`, `runs/r20_grt.rst`, `runs/r22_trials.rst`); the fourth, the root at the middle of the core without r21's centre buffer, took 20 ps off the registers' mean there and is in the release. Routing the trunk on M6 and M7 took 22 ps more but cost 21 ps of setup on the global route, and was left out. The goal of both levels is now what the chosen trunk sets, the latest group's own arrival without its balance chain plus 10 ps for the balance, 534 ps (specification, Clocks and resets).
-
-What changed for release 1.1:
-- the clock root at the middle of the core, without the centre buffer between it and the trunk, after a measurement of each trunk net found the first level's wire, not its drive or load, setting its delay (specification, Clocks and resets; review cases CK-1 to CK-8 in `doc/design_review.rst`);
-- column plan sized to what each column holds: the outer channels at the 14 um tap minimum and the reclaimed 44 um in the inner channels, every width in whole placement sites (`runs/r18_columns.rst`, specification, Floorplan; review cases FP-1 to FP-3 in `doc/design_review.rst`);
-- repair to the hand-off margins (setup 30 ps, slew and load 30%, nets split at 224 ps after global route) and an ECO that aims at setup +22 ps, hold +8 ps and slew 280 ps by flavor swaps, and adds hold buffers where swaps fall short and routes the block again with them (not needed in r21 or r23, so that part has run on r19's database only, without the detailed router);
-- the clock groups measured again on the global route and the early ones padded toward the registers' mean arrival, which closed the FF hold misses of the trial r19;
-- the Vt recovery keeps the fan-in of every clock-gate enable, and every load on its nets, in its closed flavor, and never takes a path below the closed worst slack;
-- the hand-off views are a late and an early Liberty model per corner with sign-off's derates (`doc/integration.rst`), and `make top-check` fails on any port arc more than 10 ps from the flat block;
-- the margins are goals of both sign-off levels (setup, hold, port skew, insertion, and the recovered level's clock power against the closed level's), and `scripts/hand_off.py`, run by `make signoff`, checks the worst slew, the hold buffers and the clock power.
+| Figure | Release 1.1 (r23), closed / recovered | Release 1.2 (r24), closed / recovered | Target | Met in r24 |
+|---|---|---|---|---|
+| Setup at SS, `func` | +31.9 / +31.9 ps | +31.1 / +31.1 ps | at least +19 ps | yes |
+| Hold at FF, both modes | +10.6 / +10.6 ps | +8.1 / +8.4 ps | at least +5 ps | yes |
+| Hold at SS / TT | +11.1 / +14.9 ps | +14.7 / +16.2 ps (the same recovered) | at least 0 | yes |
+| Worst slew on a signal pin | 278.7 ps | 261.1 / 261.1 ps | at most 288 ps | yes |
+| Port registers from the mean arrival in `func`, SS / TT / FF | 20.5 / 21.7 / 21.4 ps | 23.1 / 19.9 / 24.7 ps | at most 37.5 ps | yes |
+| Clock insertion of `clk` at SS | 497.4 ps | 504.3 / 504.3 ps | at most 534 ps (aim 470 ps) | yes (aim not reached) |
+| Hold buffers | 1,942 (3.07%) | 2,942 of 65,140 (4.52%) | at most 5% | yes |
+| Clock power after recovery | equal | equal (7.8492191125 mW) | no higher | yes |
+| Liberty views against the flat block, every port arc at SS and FF | 0.1 ps | 0.2 ps (recovered) | within 10 ps | yes |
 
 ## Targets and results
 
-Figures below come from the sign-off runs of r23 at commit d7e0b36 (`runs/r23_final.rst`), the release run of 1.1; `runs/runs.rst` lists every run, and release 1.0's figures are in `runs/r17_final.rst`.
+Figures below come from the sign-off runs of r24 (`runs/r24_final.rst`); `runs/runs.rst` lists every run.
 
 | Target | Limit | Closed database | Recovered database | Met |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 938 ps, 28 ps uncertainty (func) | >= 0 | +31.9 ps | +31.9 ps | yes |
-| Setup in shift at SS, 10 ns | >= 0 | +720.7 ps | +720.7 ps | yes |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +11.1, +14.9, +10.6 ps | +21.3, +19.7, +10.6 ps | yes |
-| Clock-pin slew at TT | <= 60 ps | 33.4 ps | 33.4 ps | yes |
-| Port registers from the mean clock arrival | <= 46.9 ps | 21.7 ps (`clk`, TT), 25.8 ps (`ring_clk`, SS) | the same | yes |
-| Slew and load (Liberty) | 320 ps | 0 pins over, 278.7 ps worst at SS | the same | yes |
+| Setup at SS, 5% OCV, 938 ps, 28 ps uncertainty (func) | >= 0 | +31.1 ps | +31.1 ps | yes |
+| Setup in shift at SS, 10 ns | >= 0 | +458.9 ps (`ring_rst_n` to `ring_out_valid`) | +458.9 ps | yes |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.7, +16.2, +8.1 ps | +14.7, +16.2, +8.4 ps | yes |
+| Clock-pin slew at TT | <= 60 ps | 37.8 ps | 37.8 ps | yes |
+| Port registers from the mean clock arrival (func) | <= 46.9 ps | 24.7 ps (`clk`, FF), 21.1 ps (`ring_clk`, SS) | the same | yes |
+| Slew and load (Liberty) | 320 ps | 0 pins over, 261.1 ps worst at SS | the same | yes |
 | Equivalence, RTL check, gate simulation | `signoff` bars | pass | pass | yes |
-| Throughput, clustered workload | >= 250 M points/s | 614.5 | 614.5 | yes |
-| Throughput, one bank | >= 533 M points/s | 553.2 | 553.2 | yes |
-| Throughput, alternating banks | >= 1,066 M points/s | 1,068.5 | 1,068.5 | yes |
-| Outline | die at most 39,600 um², aspect 4.5 to 5.5 | 442.53 x 88.56 um, 39,190 um², 5.0 : 1 | the same | yes |
-| Static IR drop at TT, bump feed points | <= 2% per rail | 1.22% (8.5 mV) | 1.22% | yes |
-| Vt mix by count | SLVT <= 35%, RVT >= 30% | RVT 87.0%, LVT 6.5%, SLVT 6.4% | RVT 95.5%, LVT 2.0%, SLVT 2.5% | yes |
-| Leakage at TT on the workload | <= 1.075 mW (recovered) | 1.095 mW | 1.064 mW | yes |
-| Power on the workload at TT | | 78.8 mW | 78.6 mW | |
-| Cells | about 52,000 (estimate) | 63,293 placed, 1,942 of them hold buffers | the same cells, 5,775 in a slower flavor | over |
+| Throughput, clustered workload | >= 250 M points/s | 614.3 | 614.3 | yes |
+| Throughput, one bank | >= 533 M points/s | 534.4 | 534.4 | yes |
+| Throughput, alternating banks | >= 1,066 M points/s | 1,066.1 | 1,066.1 | yes |
+| Outline | die at most 39,600 um², aspect 4.5 to 5.5 | 443.93 x 88.56 um, 39,315 um², 5.01 : 1 | the same | yes |
+| Static IR drop at TT, bump feed points | <= 2% per rail | 1.32% on `VDD` (9.24 mV), 1.18% on `VSS` (8.25 mV) | 1.32%, 1.18% | yes |
+| Vt mix by count | SLVT <= 35%, RVT >= 30% | RVT 86.3%, LVT 6.7%, SLVT 7.0% | RVT 94.9%, LVT 2.0%, SLVT 3.1% | yes |
+| Leakage at TT on the workload | <= 1.075 mW (recovered) | 1.102 mW | 1.070 mW | yes |
+| Power on the workload at TT | | 79.6 mW | 79.5 mW | |
+| Cells | about 52,000 (estimate) | 65,140 placed, 2,942 of them hold buffers | the same cells, 6,052 in a slower flavor | over |
 | Routing, DRC, LVS | clean, M2-M7 signals | pass | pass | yes |
 | Bench, coverage, mutants | `signoff` bars | pass; 100% lines and branches, every sampled mutant killed (95% of control mutants) | the same | yes |
 | Structure, crossings, frozen | `signoff` bars | pass | pass; no change to ports, pins, outline, placement, clock tree, logic or wires | yes |
 
-The SRAM has a typical Liberty view only, so the leakage, power and IR figures rest on it and are estimates; 1.03 mW of the leakage is the SRAMs'.
+The throughput figures count the points of a window less one over the periods from its first to its last acceptance, and the one-bank window after its first 20 points, once the input buffer and hold queue have filled. The SRAM has a typical Liberty view only, so the leakage, power and IR figures rest on it and are estimates; 1.03 mW of the leakage is the SRAMs'.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f3f5cd, whose one change after the first routed run wrote the constant bits of the candidate's carry-save pairs as constants, after sign-off's `rtl` check found `s6_eligible` differing in all four ways (`runs/r6_final.rst`). Later RTL changes need a reason from a report, a review finding or a failing test; none was made since. Measured on run r23:
+The RTL was frozen at commit 9f3f5cd, whose one change after the first routed run wrote the constant bits of the candidate's carry-save pairs as constants, after sign-off's `rtl` check found `s6_eligible` differing in all four ways (`runs/r6_final.rst`). Later RTL changes need a reason from a report, a review finding or a failing test. One was made since, at c73ad52: the bench's `reset_ring` run found that a ring write sampled on the second `ring_clk` edge of a ring reset was dropped at the port but still reached the core, and its `reset_core` run that STATUS and the counters kept their old values through a core reset. Measured on run r24:
 
 | Figure | Value |
 |---|---|
-| Synthesized cells | 57,406 |
+| Synthesized cells | 57,874 |
 | SRAM area | 11,235.8 um² (eight 16.72 x 84 um macros) |
-| Core | 438.21 x 84.24 um (36,915 um²), 5.20 : 1 |
-| Die | 442.53 x 88.56 um (39,190 um²), 5.0 : 1 |
-| Utilization, routed | 57.4% (cells, taps and SRAMs over the core) |
-| Cell area, routed | 9,803.7 um² |
+| Core | 439.61 x 84.24 um (37,033 um²), 5.22 : 1 |
+| Die | 443.93 x 88.56 um (39,315 um²), 5.01 : 1 |
+| Utilization, routed | 57.8% (cells, taps and SRAMs over the core) |
+| Cell area, routed | 10,002.8 um² |
 
-The outline goal follows from these: the core is as tall as the SRAM in whole rows, and its width gives 54% of cells, scan growth and SRAMs at the floorplan.
+The outline follows from these: the core is as tall as the SRAM in whole rows, and its width gives 54% of cells, scan growth and SRAMs at the floorplan, so the RTL change widened it by 1.4 um.
 
 ## What is closed and what is open
 
 Closed:
 - the specification, interface, integration notes and review table (`doc/`), the reference model (`model/`), the full-size RTL (`rtl/`) and the self-checking bench (`tb/`), which kills 30 of 30 sampled mutants; the one known survivor is argued unobservable in the specification;
-- constraints for `func` and `shift`, and the flow from RTL to GDS with its own floorplan, grid, scan insertion, clock trunk and tree, split of spread nets after global routing (`flow/spread_nets.tcl`), ECO stage for setup and hold by flavor swaps and hold buffers (`flow/eco.tcl`, `flow/eco_route.tcl`) and Vt recovery stage (`flow/recovery.tcl`, a level of its own in `signoff/falcon_sfe_recovery.toml`);
-- the clock and hold work of `runs/r8_tree.rst`, the slew and setup work of `runs/r11_trials.rst` and the recovery's guard against setup loss in `func` at SS and its step that holds every other mode and corner, with the clean runs r15, r17 and r23 (`runs/r15_final.rst`, `runs/r17_final.rst`, `runs/r23_final.rst`);
-- the hand-off views of the recovered r23 database (`make views`) and their comparison as a top reads them (`make top-check`), recorded in `doc/integration.rst`;
-- the project's own checks: scan shift through all eight chains on both databases, the four-state reset check in Icarus, the Vt mix and TT leakage, the proof of the constant carry-save bits and the connectivity check after the tree stage, each seen to fail once on a bad input. CI runs coverage and the proof as well.
+- constraints for `func` and `shift`, and the flow from RTL to GDS with its own floorplan, grid, scan insertion, clock trunk and tree, split of spread nets after global routing (`flow/spread_nets.tcl`), ECO stage for setup, hold, insertion and port registers by flavor swaps and hold buffers (`flow/eco.tcl`, `flow/eco_route.tcl`) and Vt recovery stage (`flow/recovery.tcl`, a level of its own in `signoff/falcon_sfe_recovery.toml`);
+- the clean runs r15, r17 and r23 and the release run r24;
+- the project's own checks: scan shift through all eight chains on both databases, the four-state reset check and the crossing-window check in Icarus, the Vt mix and TT leakage, the proof of the constant carry-save bits, the connectivity check after the tree stage and the hand-off margins, each seen to fail once on a bad input. CI runs the crossing-window check, coverage and the proof as well.
 
 Open:
-- the insertion aim of 470 ps at SS is not reached: r23 reaches 497.4 ps, after four attempts judged at global route (`runs/r19_trial.rst`, `runs/r20_grt.rst`, `runs/r22_trials.rst`). The goal of 534 ps is what the chosen trunk sets on its global route; on r23's routed database the same derivation gives 489 ps, 8.4 ps under the measured insertion, because every clock group, the latest ones too, stands behind a balance chain. The tree stage's balance keeps its first target after its chains have made the unpadded groups 10 to 26 ps earlier, and both balances step by a whole `BUFx4`. Chains that can be shortened, a target taken again after each pass and a finer step are not built. Routing the trunk on M6 and M7 (trial r22e) took 22 ps off the mean on the global route but cost 21 ps of setup there, through that same coarse step;
-- the ECO's hold buffers and its second full route have not run to the end on any routed database: r21 and r23 needed none, and on r19 only the incremental route was tried, which did not converge. A second full route takes about as long as the first (80 minutes at 12 threads in r23), and how far it moves other paths was not measured;
-- the first trunk level is still one net of about 300 um from the root to two buffers, with 137.5 ps of slew at its far ends on r23, which nearly doubles those buffers' delay;
-- the recovery's session of both corners picks one register at the mean for both, where sign-off picks one at each corner, so it reads port paths a few tenths of a ps apart from sign-off (r23: hold from `scan_in[6]` at SS +11.5 against +11.1 ps); the step after it times every mode and corner in a session of its own;
+- the insertion aim of 470 ps at SS is not reached: r24 reaches 504.3 ps after its ECO put the root in SLVT and the first trunk level in LVT, from 549.5 ps on its routed database. The tree stage's balance keeps its first target after its chains have moved the unpadded groups (in r24 the latest group ended 21 ps later than built), and both balances step by a whole `BUFx4`, so chains that can be shortened, a target taken again after each pass and a finer step are still not built. The global-route balance pads early groups only, so groups that route late stay late; in r24 the ECO brought the port registers among them back within the margin;
+- the hold buffers rose from 1,942 in r23 to 2,942 (4.52% of 5%), and the cause was not traced: the flow now times the reset pins and `scan_mode` for hold, and the tree stage holds `scan_mode` at 0 again once it has repaired the reset bypass, so its written SDC carries that into the global route's repair;
+- the ECO's hold buffers and its second full route have not run to the end on any routed database: r21, r23 and r24 needed none;
+- the first trunk level is still one net of about 300 um from the root to two buffers;
+- the recovery's session of both corners picks one register at the mean for both, where sign-off picks one at each corner, so it reads port paths a few tenths of a ps apart from sign-off; the step after it times every mode and corner in a session of its own;
 - sign-off's `drc` ran its deck on 81 of the die's 405 windows, as it draws them, so the other windows were not checked;
-- release 1.0's Liberty views carry no OCV derates (see its integration notes); the views of release 1.1 do.
+- release 1.0's Liberty views carry no OCV derates (see its integration notes); the views of releases 1.1 and 1.2 do.
+
+No ECO patch or metal-change script of an earlier layout exists; the ECO is a stage of the flow that every `make signoff` runs.
 
 ## Use
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3.
 
-    make ci          # what CI runs: constant-bit proof, bench, coverage and mutants under signoff, flow to placement, checks, early sign-off
+    make ci          # what CI runs: constant-bit proof, crossing-window check, bench, coverage and mutants under signoff, flow to placement, checks, early sign-off
     make place       # synthesis, floorplan, placement and their checks, in build/flow
     make final       # clock tree (with the connectivity check), routing, ECO, fill and GDS
     make recovery    # Vt recovery of the closed database, in its own flow variant
@@ -110,4 +103,4 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts at 
     make bench       # the bench alone under signoff
     make cases       # regenerate tests/cases from the reference model
 
-`build/` holds every result and is not committed. Placement and routing repeat exactly only at a fixed thread count; the recorded run r23 used `make signoff NUM_CORES=12` and took 177 minutes on 15 cores. Detailed routing needs about 30 GB, so two runs of the flow must not route at the same time on a 48 GB machine.
+`build/` holds every result and is not committed. Placement and routing repeat exactly only at a fixed thread count; the release run r24 used `make signoff NUM_CORES=12`, about 120 minutes to the end of detailed routing and 100 from there on 15 cores. Detailed routing needs about 30 GB, so two runs of the flow must not route at the same time on a 48 GB machine.
