@@ -32,7 +32,7 @@ Placement at the top
 
 The block is a strip about 5 to 1 with its long edges against the front end (north) and the spill path (south). The point interface and ``clk`` sit at the centre of the north edge, the eviction interface at the centre of the south edge, and the ring, its clock and reset and the scan ports on the west edge. Signals use M2 to M7 and the supply M8 and M9, so the top may route over the block only on M8 and M9, between the block's own straps.
 
-The die is 443.93 x 88.56 um. Pin positions are centres along the edge from the die's lower left corner, measured on the recovered database of release 1.2's run r24. The Vt recovery moves no pin.
+The die is 443.93 x 88.56 um. Pin positions are centres along the edge from the die's lower left corner, measured on the recovered database of release 1.2's run r25; they are the same on r24's. The Vt recovery moves no pin.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ Clocks
    * - ``clk``
      - FF
      - 309
-     - 194 to 345
+     - 194 to 346
    * - ``ring_clk``
      - SS
      - 204
@@ -111,7 +111,7 @@ Clocks
      - 107
      - 82 to 107
 
-The mean arrivals come from the sign-off of release 1.2's run r24 (``runs/r24_final.rst``) and include the ``BUFx2`` driver that the SDC puts on the clock ports. On that run the port registers of ``clk`` lay at most 23.1, 19.9 and 24.7 ps from the mean at SS, TT and FF in ``func``, and those of ``ring_clk`` at most 21.1 ps, against a budget of 46.9 ps at every corner. The Liberty spans come from the views of the recovered r24 database, written without a driver. There the flat mean at ``clk`` is 469 ps at SS and 295 ps at FF, 35 and 14 ps below the table, because without the driver the 44 um port net is driven ideally. The span's earliest pins are the SRAMs' clock pins, which the trunk feeds ahead of the registers, so the midpoint of the span lies below the registers' mean, and the top must balance to the mean in the table, not to the midpoint. The top reads the insertion from the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which count only on a propagated clock.
+The mean arrivals come from the sign-off of release 1.2's run r25 (``runs/r25_release.rst``) and include the ``BUFx2`` driver that the SDC puts on the clock ports. On that run the port registers of ``clk`` lay at most 23.0, 20.1 and 24.9 ps from the mean at SS, TT and FF in ``func``, and those of ``ring_clk`` at most 21.1 ps, against a budget of 46.9 ps at every corner. The Liberty spans come from the views of the recovered r25 database, written without a driver. There the flat mean at ``clk`` is 469 ps at SS and 295 ps at FF, 35 and 14 ps below the table, because without the driver the 44 um port net is driven ideally. The span's earliest pins are the SRAMs' clock pins, which the trunk feeds ahead of the registers, so the midpoint of the span lies below the registers' mean, and the top must balance to the mean in the table, not to the midpoint. The top reads the insertion from the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which count only on a propagated clock.
 
 The ``clk`` pin drives a net of about 44 um on M5 down to the root buffer (``BUFx24``) at the middle of the block. The root buffer is SLVT and the two buffers of the first trunk level are LVT, swapped by the ECO to bring the insertion under its goal.
 
@@ -148,12 +148,12 @@ Power
 
 The supply enters from bumps above the block onto the M9 straps, which are the block's ``VDD`` and ``VSS`` pins (2 um wide at a 6.25 um pitch). The drop analysis assumes each rail's bumps 50 um apart along and across the block, with the VDD and VSS bumps offset by 25 um along the block. Each bump is a 16 um pad, and its current enters the M9 straps of its rail that lie under the pad. The drop limit of 2% of the supply belongs to the block alone. A top that adds its own drop above the bumps must share the rail's budget with the block.
 
-On the recovered database that is handed off (release 1.2, run r24), the block uses 1.32% on ``VDD`` (9.24 mV, worst at an SRAM of way 3) and 1.18% on ``VSS`` (8.24 mV, worst at a trunk buffer) at TT on the workload. A top that shares the 2% rail budget takes its share from these figures.
+On the recovered database that is handed off (release 1.2, run r25), the block uses 1.32% on ``VDD`` (9.24 mV, worst at an SRAM of way 3) and 1.18% on ``VSS`` (8.24 mV, worst at a trunk buffer) at TT on the workload. A top that shares the 2% rail budget takes its share from these figures.
 
 Scan
 ----
 
-Eight chains are stitched after placement. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, and shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` at 1. ASAP7 scan flops have only an inverted output, so data are inverted at some flops along a chain. ``make views`` writes the chain table with the netlist, after the scan check has shifted a pattern through every chain of that netlist. On the recovered database of r24:
+Eight chains are stitched after placement. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, and shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` at 1. ASAP7 scan flops have only an inverted output, so data are inverted at some flops along a chain. ``make views`` writes the chain table with the netlist, after the scan check has shifted a pattern through every chain of that netlist. On the recovered database of r25:
 
 .. list-table::
    :header-rows: 1
@@ -198,4 +198,4 @@ The ``fakeram_256x128`` has a typical Liberty view only, which every corner read
 
 - the SRAM arcs in every corner's timing, which carry a 10% derate in place of corner data, and so the SRAM read stage at SS and the SRAM input hold at FF;
 - the SRAMs' share of the block's Liberty views at SS and FF;
-- the SRAMs' leakage (1.03 mW of the block's 1.07 mW at TT on the workload on the recovered r24 database) and their 4 mW each while accessed, on which the drop analysis rests.
+- the SRAMs' leakage (1.03 mW of the block's 1.07 mW at TT on the workload on the recovered r25 database) and their 4 mW each while accessed, on which the drop analysis rests.

@@ -1,7 +1,7 @@
 Falcon-SFE specification
 ========================
 
-Falcon-SFE is the surfel map fusion engine of the lidar SLAM SoC. It fuses map-frame lidar and stereo-depth points into a hashed surfel map held in ``2 x WAYS`` single-port SRAMs of 256 words by 128 bits, and sends every displaced surfel to the spill path. It is one flat ASAP7 block, ``falcon_sfe``, closed at 938 ps (1.066 GHz, the LPDDR5X-8533 command clock) at SS, 0.63 V, 100 C with 5% OCV, and held for hold at FF. ``WAYS`` is 4, which gives eight SRAMs and, in release 1.2's run r24, 57,874 synthesized and 65,140 placed cells.
+Falcon-SFE is the surfel map fusion engine of the lidar SLAM SoC. It fuses map-frame lidar and stereo-depth points into a hashed surfel map held in ``2 x WAYS`` single-port SRAMs of 256 words by 128 bits, and sends every displaced surfel to the spill path. It is one flat ASAP7 block, ``falcon_sfe``, closed at 938 ps (1.066 GHz, the LPDDR5X-8533 command clock) at SS, 0.63 V, 100 C with 5% OCV, and held for hold at FF. ``WAYS`` is 4, which gives eight SRAMs and, in release 1.2's run r25, 57,874 synthesized and 65,140 placed cells.
 
 The ports, registers, formats, arithmetic rules, ordering and resets are given in the interface specification. This page gives the structure behind them, the pipeline, the floorplan, the clocks and the budgets.
 
@@ -140,7 +140,7 @@ Both resets are synchronized on both edges. Every flop behind the synchronizers 
 
 The trunk's wire sets most of the insertion. On run r21's routed database, where a root under the pin drove a centre buffer, the first level's net ran 300 um with 82 um of detours on M5, at 4.4 kohm and 47 fF against 4.4 fF of pin load. Its far ends saw 150 ps of slew, so each first-level buffer took 77 to 79 ps where it takes about 40 ps with a sharp input, and the level cost 122 ps at SS with the late derate. The second level's nets ran mostly on M4 and M5. A larger driver cannot help such a net, and a wider rule added as much capacitance as it took resistance (``runs/r22_trials.rst``). Moving the root to the middle of the core and dropping the centre buffer took 20 ps off the registers' mean on the global route. Routing the clock nets that drive no register on M6 and M7 took 22 ps more, but left ripple paths 21 ps short of r20's setup on the global route, and is not used.
 
-The balance sets the rest. Every group of ``clk`` ends behind a chain, the latest ones too, because the first pass's chains make the unpadded groups 10 to 26 ps earlier and the next pass pads them against the first pass's target. The insertion goal is therefore the latest group's own arrival without its chain, plus 10 ps for the balance. On the global route of the chosen trunk (trial r22b) the latest group is ``u_fusion.u_s11_gate.u_icg``, whose registers' mean at SS is 559.6 ps less a 35.4 ps chain, 524.2 ps, so the goal is 534 ps at SS. The goal is that fixed number in both sign-off levels, not taken again from each run's latest group. With the late derate, the path to its register nearest that mean takes 39 ps in the port net (80 ps of slew at the root), 63 ps in the root, 123 ps in the first trunk level, 70 ps in the second, 62 ps in the gate tap, 54 ps in the chain, 31 ps in the clock gate and 160 ps in its three-level tree, 601 ps in all. Release 1.1's run r23 measured 497.4 ps at SS (368.1 at TT, 290.8 at FF). On its routed database the latest own arrival is 479.0 ps, so there the balance adds 18.4 ps, more than the 10 ps that the goal gives it. In release 1.2's run r24 the new RTL moved the placement, the tree stage's latest group ended 21 ps later than built without a buffer of its own, and the routed database read 549.5 ps. The ECO therefore tries the trunk in faster flavors, a whole level at a time, where the registers' mean at SS is over 524 ps, because the trunk's BUFx24 see slow edges from their long nets and lose much less delay to them in LVT and SLVT. With the root in SLVT and the first level in LVT, r24 measured 504.3 ps at SS (380.7 at TT, 308.6 at FF). The 470 ps aim is not reached.
+The balance sets the rest. Every group of ``clk`` ends behind a chain, the latest ones too, because the first pass's chains make the unpadded groups 10 to 26 ps earlier and the next pass pads them against the first pass's target. The insertion goal is therefore the latest group's own arrival without its chain, plus 10 ps for the balance. On the global route of the chosen trunk (trial r22b) the latest group is ``u_fusion.u_s11_gate.u_icg``, whose registers' mean at SS is 559.6 ps less a 35.4 ps chain, 524.2 ps, so the goal is 534 ps at SS. The goal is that fixed number in both sign-off levels, not taken again from each run's latest group. With the late derate, the path to its register nearest that mean takes 39 ps in the port net (80 ps of slew at the root), 63 ps in the root, 123 ps in the first trunk level, 70 ps in the second, 62 ps in the gate tap, 54 ps in the chain, 31 ps in the clock gate and 160 ps in its three-level tree, 601 ps in all. Release 1.1's run r23 measured 497.4 ps at SS (368.1 at TT, 290.8 at FF). On its routed database the latest own arrival is 479.0 ps, so there the balance adds 18.4 ps, more than the 10 ps that the goal gives it. In release 1.2's run r24 the new RTL moved the placement, the tree stage's latest group ended 21 ps later than built without a buffer of its own, and the routed database read 549.5 ps. The ECO therefore tries the trunk in faster flavors, a whole level at a time, where the registers' mean at SS is over 524 ps, because the trunk's BUFx24 see slow edges from their long nets and lose much less delay to them in LVT and SLVT. With the root in SLVT and the first level in LVT, r24 measured 504.3 ps at SS (380.7 at TT, 308.6 at FF), and run r25, which signs release 1.2 off, 504.5 ps (380.9 at TT, 308.8 at FF). The 470 ps aim is not reached.
 
 Each SRAM is clocked by a buffer of its own at its clock pin, fed from the trunk leaf that feeds its register tap. The SRAM therefore sees the clock well ahead of the registers around it. Its inputs need 50 ps of hold at every corner and have over 400 ps of setup to spare, and its read paths gain the same time.
 
@@ -229,7 +229,7 @@ Budgets
      - 938 ps less 470 ps output delay and 28 ps uncertainty, from a register beside the pin
    * - Cells
      - 52,000 placed at ``WAYS`` = 4, the planning estimate
-     - release 1.2's run r24 measured 57,874 synthesized cells and 65,140 placed, 2,942 of them hold buffers (4.52%), besides taps (release 1.1's r23: 57,406 synthesized, 63,293 placed with 56,318 logic cells, 3,211 repair buffers, 1,822 clock buffers and 1,942 hold buffers)
+     - release 1.2's run r25 measured 57,874 synthesized cells and 65,140 placed, 2,942 of them hold buffers (4.52%), as r24 did, besides taps (release 1.1's r23: 57,406 synthesized, 63,293 placed with 56,318 logic cells, 3,211 repair buffers, 1,822 clock buffers and 1,942 hold buffers)
    * - Vt
      - SLVT at most 35%, RVT at least 30% of cells by count
      - RVT first, then a recovery after routing that swaps LVT and SLVT cells to a slower flavor in place wherever every path through them, through the drivers of their inputs and through the cells they drive keeps 20 ps of setup at SS and 10 ps of hold at FF, or what the closed database had where that was less (``make recovery``). The cells they drive are watched because the timer gives an output the worst slew over all its inputs, so a slower side input also slows the path through another input. The guard times ``func`` at SS and FF only, so after the swaps each other mode and corner of sign-off (``func`` at TT, ``shift`` at SS, TT and FF) is timed in a session of its own, and swaps on its paths that fall below the closed database's setup or hold figures are undone until a whole pass undoes none. Those sessions read the clock gate's library without the condition on its clock arcs, since where ``scan_en`` is held at 1 the timer passes no edge through the conditioned arcs and leaves the gated registers untimed. The 20 ps is 2% of the period, the tolerance of the sign-off record, and hold can fall only through the swapped cells' pin capacitance

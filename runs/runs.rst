@@ -296,3 +296,13 @@ Every run of the flow that decided something, newest last. Timing is at SS with 
      - 0; release 1.2
      - 10,002.8 (65,140 placed)
      - r24_final.rst
+   * - r25
+     - 947c0ae (clean checkout, one run)
+     - synthesis to GDS, ECO, Vt recovery, sign-off of both levels, own checks, views
+     - +32.4 (+11.0 before the ECO; recovered +32.4)
+     - 0
+     - +8.3 FF (-1.8 before the ECO; recovered +8.3)
+     - 0
+     - 0; signs release 1.2 off
+     - 10,002.8 (65,140 placed)
+     - r25_release.rst

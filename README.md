@@ -2,41 +2,39 @@
 
 Falcon-SFE is the surfel map fusion engine of a lidar SLAM SoC. It takes map-frame points on a 112-bit valid/ready stream, hashes each to one of 512 buckets in two banks, tests the bucket's four ways in parallel, fuses the point into the nearest matching surfel or writes it as a new one, and sends displaced surfels on a 128-bit eviction stream. It is one flat ASAP7 block, `falcon_sfe`, at 938 ps (1.066 GHz) with eight 256x128 SRAMs, built with OpenROAD-flow-scripts and the project's own hooks.
 
-![Routed layout after Vt recovery, run r24](runs/r24_final.png)
+![Routed layout after Vt recovery, run r25](runs/r24_final.png)
 
-Routed and filled layout of run r24 (release 1.2) after Vt recovery, the database that is handed off: SRAM pairs in purple with their channels between them, the centre column in the middle and the ring column on the west edge.
+Routed and filled layout of run r25 (release 1.2) after Vt recovery, the database that is handed off: SRAM pairs in purple with their channels between them, the centre column in the middle and the ring column on the west edge. Drawn from r25's database, the picture is equal byte for byte to r24's and keeps its file.
 
 ## Status
 
-Release 1.2 is the design at commit 53705ca, laid out by run r24 (`runs/r24_final.rst`). Its RTL and constraints are those of commit c73ad52, which mend two reset faults that the bench's `reset_ring` and `reset_core` runs found and time `scan_en` and the test-mode resets in `shift`. Run r24 started from a clean checkout of c73ad52 with `build/` linked to a new, empty folder and ran `make signoff NUM_CORES=12` through detailed routing. Its global route and routed database fell short of the setup, insertion and port-register margins, so the ECO got three flavor-swap steps (clock gates with a short enable, the trunk where the insertion is over its goal, late port registers) and the run was stopped as its ECO began. `make signoff NUM_CORES=12` at commit bd91c12 in the same build then found every stage up to detailed routing current by its content stamp and ran the ECO, fill, GDS, the Vt recovery, both sign-off levels and the project's own checks. No input of the stages before the ECO differs between c73ad52 and 53705ca, and no input of the ECO and later stages between bd91c12 and 53705ca, so a clean `make signoff NUM_CORES=12` of 53705ca should build the same database; that clean run was not made.
-
-Both levels, `falcon_sfe` (the closed database) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off), then failed only on `record` (which still held release 1.1's figures), on the pending rows of the gate-level `reset_ring` and `reset_core` runs, under which nothing failed any more, and on the port-register goal, which counted `shift`, where `rst_n` now reaches every register as a timed test input (68.4 ps against the 500 ps of that mode). The margin of 37.5 ps is now checked in `func` by `scripts/hand_off.py` (24.7 ps) and not by a sign-off goal of every mode. In a checkout of 53705ca with `build/` linked to r24's, `signoff run --record` wrote r24's figures into `runs/signoff.csv` for both levels, the pending row of the one-bank rate was removed, and `signoff run --release` gave SIGNOFF PASS on both levels. `make views` and `make top-check` ran on the recovered database. Release 1.1 (commit d7e0b36, run r23, `runs/r23_final.rst`) and release 1.0 (commit 9fa64ca, run r17) stay buildable from their commits.
+Release 1.2 is the design at commit 947c0ae, signed off by run r25 (`runs/r25_release.rst`): one `make signoff NUM_CORES=12` from a clean checkout of that commit, with `build/` a new, empty folder, gave SIGNOFF PASS on both levels, `falcon_sfe` (the closed database, 28 passed) and `falcon_sfe_recovery` (the Vt-recovered database, which is handed off, 29 passed), and the project's own checks and `scripts/hand_off.py` passed. Its RTL and constraints are those of commit c73ad52, which mend two reset faults that the bench's `reset_ring` and `reset_core` runs found and time `scan_en` and the test-mode resets in `shift`. `make views` and `make top-check` ran on r25's recovered database. Release 1.1 (commit d7e0b36, run r23, `runs/r23_final.rst`) and release 1.0 (commit 9fa64ca, run r17) stay buildable from their commits.
 
 Against release 1.1:
 
-| Figure | Release 1.1 (r23), closed / recovered | Release 1.2 (r24), closed / recovered | Target | Met in r24 |
+| Figure | Release 1.1 (r23), closed / recovered | Release 1.2 (r25), closed / recovered | Target | Met in r25 |
 |---|---|---|---|---|
-| Setup at SS, `func` | +31.9 / +31.9 ps | +31.1 / +31.1 ps | at least +19 ps | yes |
-| Hold at FF, both modes | +10.6 / +10.6 ps | +8.1 / +8.4 ps | at least +5 ps | yes |
-| Hold at SS / TT | +11.1 / +14.9 ps | +14.7 / +16.2 ps (the same recovered) | at least 0 | yes |
+| Setup at SS, `func` | +31.9 / +31.9 ps | +32.4 / +32.4 ps | at least +19 ps | yes |
+| Hold at FF, both modes | +10.6 / +10.6 ps | +8.3 / +8.3 ps | at least +5 ps | yes |
+| Hold at SS / TT | +11.1 / +14.9 ps | +14.1 / +16.0 ps (the same recovered) | at least 0 | yes |
 | Worst slew on a signal pin | 278.7 ps | 261.1 / 261.1 ps | at most 288 ps | yes |
-| Port registers from the mean arrival in `func`, SS / TT / FF | 20.5 / 21.7 / 21.4 ps | 23.1 / 19.9 / 24.7 ps | at most 37.5 ps | yes |
-| Clock insertion of `clk` at SS | 497.4 ps | 504.3 / 504.3 ps | at most 534 ps (aim 470 ps) | yes (aim not reached) |
+| Port registers from the mean arrival in `func`, SS / TT / FF | 20.5 / 21.7 / 21.4 ps | 23.0 / 20.1 / 24.9 ps | at most 37.5 ps | yes |
+| Clock insertion of `clk` at SS | 497.4 ps | 504.5 / 504.5 ps | at most 534 ps (aim 470 ps) | yes (aim not reached) |
 | Hold buffers | 1,942 (3.07%) | 2,942 of 65,140 (4.52%) | at most 5% | yes |
-| Clock power after recovery | equal | equal (7.8492191125 mW) | no higher | yes |
+| Clock power after recovery | equal | equal (7.8492836883 mW) | no higher | yes |
 | Liberty views against the flat block, every port arc at SS and FF | 0.1 ps | 0.2 ps (recovered) | within 10 ps | yes |
 
 ## Targets and results
 
-Figures below come from the sign-off runs of r24 (`runs/r24_final.rst`); `runs/runs.rst` lists every run.
+Figures below come from the sign-off of run r25 (`runs/r25_release.rst`); `runs/runs.rst` lists every run.
 
 | Target | Limit | Closed database | Recovered database | Met |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 938 ps, 28 ps uncertainty (func) | >= 0 | +31.1 ps | +31.1 ps | yes |
-| Setup in shift at SS, 10 ns | >= 0 | +458.9 ps (`ring_rst_n` to `ring_out_valid`) | +458.9 ps | yes |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.7, +16.2, +8.1 ps | +14.7, +16.2, +8.4 ps | yes |
+| Setup at SS, 5% OCV, 938 ps, 28 ps uncertainty (func) | >= 0 | +32.4 ps | +32.4 ps | yes |
+| Setup in shift at SS, 10 ns | >= 0 | +458.2 ps (`ring_rst_n` to `ring_out_valid`) | +458.2 ps | yes |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.1, +16.0, +8.3 ps | +14.1, +16.0, +8.3 ps | yes |
 | Clock-pin slew at TT | <= 60 ps | 37.8 ps | 37.8 ps | yes |
-| Port registers from the mean clock arrival (func) | <= 46.9 ps | 24.7 ps (`clk`, FF), 21.1 ps (`ring_clk`, SS) | the same | yes |
+| Port registers from the mean clock arrival (func) | <= 46.9 ps | 24.9 ps (`clk`, FF), 21.1 ps (`ring_clk`, SS) | the same | yes |
 | Slew and load (Liberty) | 320 ps | 0 pins over, 261.1 ps worst at SS | the same | yes |
 | Equivalence, RTL check, gate simulation | `signoff` bars | pass | pass | yes |
 | Throughput, clustered workload | >= 250 M points/s | 614.3 | 614.3 | yes |
@@ -47,7 +45,7 @@ Figures below come from the sign-off runs of r24 (`runs/r24_final.rst`); `runs/r
 | Vt mix by count | SLVT <= 35%, RVT >= 30% | RVT 86.3%, LVT 6.7%, SLVT 7.0% | RVT 94.9%, LVT 2.0%, SLVT 3.1% | yes |
 | Leakage at TT on the workload | <= 1.075 mW (recovered) | 1.102 mW | 1.070 mW | yes |
 | Power on the workload at TT | | 79.6 mW | 79.5 mW | |
-| Cells | about 52,000 (estimate) | 65,140 placed, 2,942 of them hold buffers | the same cells, 6,052 in a slower flavor | over |
+| Cells | about 52,000 (estimate) | 65,140 placed, 2,942 of them hold buffers | the same cells, 6,034 in a slower flavor | over |
 | Routing, DRC, LVS | clean, M2-M7 signals | pass | pass | yes |
 | Bench, coverage, mutants | `signoff` bars | pass; 100% lines and branches, every sampled mutant killed (95% of control mutants) | the same | yes |
 | Structure, crossings, frozen | `signoff` bars | pass | pass; no change to ports, pins, outline, placement, clock tree, logic or wires | yes |
@@ -56,7 +54,7 @@ The throughput figures count the points of a window less one over the periods fr
 
 ## RTL freeze
 
-The RTL was frozen at commit 9f3f5cd, whose one change after the first routed run wrote the constant bits of the candidate's carry-save pairs as constants, after sign-off's `rtl` check found `s6_eligible` differing in all four ways (`runs/r6_final.rst`). Later RTL changes need a reason from a report, a review finding or a failing test. One was made since, at c73ad52: the bench's `reset_ring` run found that a ring write sampled on the second `ring_clk` edge of a ring reset was dropped at the port but still reached the core, and its `reset_core` run that STATUS and the counters kept their old values through a core reset. Measured on run r24:
+The RTL was frozen at commit 9f3f5cd, whose one change after the first routed run wrote the constant bits of the candidate's carry-save pairs as constants, after sign-off's `rtl` check found `s6_eligible` differing in all four ways (`runs/r6_final.rst`). Later RTL changes need a reason from a report, a review finding or a failing test. One was made since, at c73ad52: the bench's `reset_ring` run found that a ring write sampled on the second `ring_clk` edge of a ring reset was dropped at the port but still reached the core, and its `reset_core` run that STATUS and the counters kept their old values through a core reset. Measured on run r25:
 
 | Figure | Value |
 |---|---|
@@ -74,15 +72,16 @@ The outline follows from these: the core is as tall as the SRAM in whole rows, a
 Closed:
 - the specification, interface, integration notes and review table (`doc/`), the reference model (`model/`), the full-size RTL (`rtl/`) and the self-checking bench (`tb/`), which kills 30 of 30 sampled mutants; the one known survivor is argued unobservable in the specification;
 - constraints for `func` and `shift`, and the flow from RTL to GDS with its own floorplan, grid, scan insertion, clock trunk and tree, split of spread nets after global routing (`flow/spread_nets.tcl`), ECO stage for setup, hold, insertion and port registers by flavor swaps and hold buffers (`flow/eco.tcl`, `flow/eco_route.tcl`) and Vt recovery stage (`flow/recovery.tcl`, a level of its own in `signoff/falcon_sfe_recovery.toml`);
-- the clean runs r15, r17 and r23 and the release run r24;
+- the clean runs r15, r17, r23 and r25 (release 1.2), and run r24, whose ECO onward ran at a later commit in the same build;
 - the project's own checks: scan shift through all eight chains on both databases, the four-state reset check and the crossing-window check in Icarus, the Vt mix and TT leakage, the proof of the constant carry-save bits, the connectivity check after the tree stage and the hand-off margins, each seen to fail once on a bad input. CI runs the crossing-window check, coverage and the proof as well.
 
 Open:
-- the insertion aim of 470 ps at SS is not reached: r24 reaches 504.3 ps after its ECO put the root in SLVT and the first trunk level in LVT, from 549.5 ps on its routed database. The tree stage's balance keeps its first target after its chains have moved the unpadded groups (in r24 the latest group ended 21 ps later than built), and both balances step by a whole `BUFx4`, so chains that can be shortened, a target taken again after each pass and a finer step are still not built. The global-route balance pads early groups only, so groups that route late stay late; in r24 the ECO brought the port registers among them back within the margin;
+- the insertion aim of 470 ps at SS is not reached: r25 reaches 504.5 ps after its ECO put the root in SLVT and the first trunk level in LVT, from 549.7 ps on its routed database. The tree stage's balance keeps its first target after its chains have moved the unpadded groups (in r24 and r25, whose trees are the same, the latest group ended 21 ps later than built), and both balances step by a whole `BUFx4`, so chains that can be shortened, a target taken again after each pass and a finer step are still not built. The global-route balance pads early groups only, so groups that route late stay late; in r25 the ECO brought the port registers among them back within the margin;
 - the hold buffers rose from 1,942 in r23 to 2,942 (4.52% of 5%), and the cause was not traced: the flow now times the reset pins and `scan_mode` for hold, and the tree stage holds `scan_mode` at 0 again once it has repaired the reset bypass, so its written SDC carries that into the global route's repair;
-- the ECO's hold buffers and its second full route have not run to the end on any routed database: r21, r23 and r24 needed none;
+- the ECO's hold buffers and its second full route have not run to the end on any routed database: r21, r23, r24 and r25 needed none;
 - the first trunk level is still one net of about 300 um from the root to two buffers;
 - the recovery's session of both corners picks one register at the mean for both, where sign-off picks one at each corner, so it reads port paths a few tenths of a ps apart from sign-off; the step after it times every mode and corner in a session of its own;
+- runs r24 and r25 gave byte-equal databases through the clock tree at 12 threads, but their global-route databases differ (one route guide) and so do their detailed routes (99 vias); the cause was not traced, so a run of the flow repeats the layout closely but not exactly;
 - sign-off's `drc` ran its deck on 81 of the die's 405 windows, as it draws them, so the other windows were not checked;
 - release 1.0's Liberty views carry no OCV derates (see its integration notes); the views of releases 1.1 and 1.2 do.
 
@@ -103,4 +102,4 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts at 
     make bench       # the bench alone under signoff
     make cases       # regenerate tests/cases from the reference model
 
-`build/` holds every result and is not committed. Placement and routing repeat exactly only at a fixed thread count; the release run r24 used `make signoff NUM_CORES=12`, about 120 minutes to the end of detailed routing and 100 from there on 15 cores. Detailed routing needs about 30 GB, so two runs of the flow must not route at the same time on a 48 GB machine.
+`build/` holds every result and is not committed. Synthesis, placement and the clock tree repeat exactly at a fixed thread count; at the same count the global route's database of r25 differed from r24's by one route guide, and its detailed routes by 99 vias (`runs/r25_release.rst`). The release run r25 used `make signoff NUM_CORES=12`, about 111 minutes to the end of detailed routing and 104 from there on 15 cores. Detailed routing needs about 30 GB, so two runs of the flow must not route at the same time on a 48 GB machine.
