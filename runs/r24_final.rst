@@ -3,7 +3,7 @@ Run r24: the reset-fixed RTL laid out, release 1.2
 
 Run r24 is the layout of the RTL and constraints of commit c73ad52, which mend two reset faults and time ``scan_en`` and the test-mode resets (specification, Clocks and resets). It started at 03:05 from a clean checkout of c73ad52, with ``build/`` linked to a new, empty folder, as ``make signoff NUM_CORES=12``, and ran synthesis, floorplan, placement, the clock tree, global routing and detailed routing (81 minutes at 12 threads, peak 29.7 GB, 0 violations) in that checkout without a change.
 
-The global route already read short of three hand-off margins, and detailed routing did not bring them back (figures below). The ECO stage got three new steps in commits 9527962 to bd91c12, the run was stopped as its ECO began, and the checkout was moved to bd91c12. ``make signoff NUM_CORES=12`` there found every stage up to detailed routing current by its content stamp and ran the ECO, fill, GDS, the Vt recovery, both sign-off levels and the project's own checks from the routed database of c73ad52. No input of the stages before the ECO differs between c73ad52 and bd91c12, so a clean ``make signoff NUM_CORES=12`` of bd91c12 should build the same database; that clean run was not made.
+The global route already read short of three hand-off margins, and detailed routing did not bring them back (figures below). The ECO stage got three new steps in commits 9527962 to bd91c12, the run was stopped as its ECO began, and the checkout was moved to bd91c12. ``make signoff NUM_CORES=12`` there found every stage up to detailed routing current by its content stamp and ran the ECO, fill, GDS, the Vt recovery, both sign-off levels and the project's own checks from the routed database of c73ad52. No input of the stages before the ECO differs between c73ad52 and bd91c12, so a clean ``make signoff NUM_CORES=12`` of bd91c12 should build the same database; that clean run was not made. Run r25 later made such a run at 947c0ae (``runs/r25_release.rst``): its databases equal r24's through the clock tree, and its routed database differs by 99 vias, with every sign-off figure within the record's tolerance.
 
 Cause
 -----
